@@ -144,7 +144,7 @@ Units
      - normalization, determinant and numerators on one 18 x 18 multiplier, step, clamp, seed and energy divides
    * - ``divider``
      - ``clk``
-     - unsigned restoring divider retiring two quotient bits per cycle (three copies)
+     - unsigned restoring divider retiring two quotient bits per cycle, both steps decided in parallel from r - d, 2r + q - d and 2r + q - 3d (three copies)
    * - ``record_out``
      - ``clk``
      - 64-bit record buffer, byte serializer, ``evt_out_clk`` divider
@@ -300,12 +300,14 @@ One channel of one step passes these stages, counted from the cycle in which the
      - column blend sums registered
    * - 11
      - blend results selected into the multiplier operand registers
-   * - 12 to 15
-     - t, gxs and gys, the five products and the six sums
+   * - 12 to 16
+     - the first three products (n x rm, gx x rm, gy x rm) registered; t, gxs and gys saturated from the registered products into operand registers; the five further products registered; the six sums
    * - 16 to 32
      - normalization, determinant and numerators on the 18 x 18 multiplier, the two step divides, clamp and new position
 
-Stages 5 to 11 take rmu and gx in the cycle given and gy and mu in the cycle after, so a channel occupies each blend stage for two cycles. Each blend multiplier has its own weight register, and the column blend result is registered before the operand select, because the shared weight fan-out and the select after the multiply did not meet timing once placed. For the same reason every blend multiply is registered apart from its add. The correction for a negative difference is subtracted from the near term in the multiply stage, so the multiply stage holds the unsigned product alone. The interpolator's latency from ``chan_valid`` to ``sums_valid`` is 12 cycles.
+Stages 5 to 11 take rmu and gx in the cycle given and gy and mu in the cycle after, so a channel occupies each blend stage for two cycles. Each blend multiplier has its own weight register, and the column blend result is registered before the operand select, because the shared weight fan-out and the select after the multiply did not meet timing once placed. For the same reason every blend multiply is registered apart from its add. The correction for a negative difference is subtracted from the near term in the multiply stage, so the multiply stage holds the unsigned product alone.
+
+The four shared 16 x 16 multipliers take each operand as a 17-bit signed number whose sign bit is set only for a signed operand. Every product is registered before its saturation, operand select or sum, because the product followed by the saturation and the select into the next operand register was the worst placed path (-1.532 ns, run ``place-4``). t and gxs are therefore ready two cycles after their multiply and gys three, and the products that use them take the third and fourth cycle of the channel: n x rm and gx x rm in its first cycle, gy x rm in its second, gx x t and gy x t in its third, and gx x gxs, gy x gxs and gy x gys in its fourth. The third and fourth cycles of one channel are the first and second of the next, which fills the four multipliers in every cycle. This relies on channels entering two or an even number of cycles apart, which holds because the scheduler issues channels only on odd slot cycles; the interpolator's assertion ``channel_parity`` checks it, and the datapath bench shows it firing on a vector file with one three-cycle gap. The interpolator's latency from ``chan_valid`` to ``sums_valid`` is 13 cycles.
 
 The loader registers every FIFO word before it reaches the count write and the SN, SCX and SCY sums, because the FIFO's 32:1 read select followed by the sum adders did not meet timing once placed. A load therefore ends one cycle after its last word is taken.
 
@@ -318,20 +320,20 @@ The worst case is the turnover of a context. Counting from the cycle t0 in which
      - event
    * - t0+3
      - channel 15's corners in the read registers; the context's counts are free and the refill starts
-   * - t0+15
+   * - t0+16
      - the six sums of the last step are complete
    * - t0+18
      - the 17-word load ends and the seed divide is requested
-   * - t0+32
+   * - t0+33
      - the last update leaves the solver; the record is formed and the energy is ready
-   * - t0+43
+   * - t0+44
      - the seed returns; it waited for the step dividers to become idle
    * - t0+63
      - latest allowed return of the seed or of an update at 3 contexts
    * - t0+66
      - the next first address of this context, set by the slot rotation
 
-A step update that is not the last returns at t0+32, 17 cycles after its sums. A running seed divide can delay it by up to 3 cycles, to t0+35, still inside the window. When frames arrive late the load ends between t0+36 and t0+72 and the seed returns by t0+83 at most, and the context then starts one rotation later, which costs no throughput because no frame was waiting. The core testbench at 3 contexts measures at most t0+15 for the sums, t0+34 for an update, t0+36 for the end of a load that meets the next rotation, t0+47 for its seed and t0+66 for the next first address. ``context_store`` holds an assertion on the return time of every update (``update_on_time``: no slot may start for a context that still waits for its update), and ``mangabey_core`` one on the spacing of records (``record_spacing``).
+A step update that is not the last returns at t0+33, 17 cycles after its sums. A running seed divide can delay it by up to 3 cycles, to t0+36, still inside the window. When frames arrive late the load ends between t0+36 and t0+72 and the seed returns by t0+83 at most, and the context then starts one rotation later, which costs no throughput because no frame was waiting. The core testbench at 3 contexts measures at most t0+16 for the sums, t0+33 for an update, t0+36 for the end of a load that meets the next rotation, t0+47 for its seed and t0+66 for the next first address. ``context_store`` holds an assertion on the return time of every update (``update_on_time``: no slot may start for a context that still waits for its update), and ``mangabey_core`` one on the spacing of records (``record_spacing``).
 
 Floorplan
 ---------

@@ -21,8 +21,9 @@ module interpolator (
   output logic [19:0]         sum_mu
 );
 
-  // multiplies are written unsigned with a correction for each negative
-  // operand, because a signed product is otherwise mapped at full result width.
+  // the shared multiplies take each operand as 17 signed bits, its sign bit
+  // set only for a signed operand, which maps to a smaller and faster array
+  // than an unsigned product with a correction for each negative operand.
   // a blend subtracts its correction from the near term in the multiply stage,
   // which keeps the subtract off the product path
   function automatic logic [24:0] row_base(input logic [16:0] near,
@@ -48,9 +49,16 @@ module interpolator (
                                              input logic a_signed,
                                              input logic [15:0] b,
                                              input logic b_signed);
-    multiply_16 = 32'(a) * 32'(b)
-                - ((a_signed && a[15]) ? {b, 16'd0} : 32'd0)
-                - ((b_signed && b[15]) ? {a, 16'd0} : 32'd0);
+    logic signed [16:0] a_wide;
+    logic signed [16:0] b_wide;
+    // the two top bits only repeat the sign
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [33:0] full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    a_wide      = {a_signed & a[15], a};
+    b_wide      = {b_signed & b[15], b};
+    full        = a_wide * b_wide;
+    multiply_16 = full[31:0];
   endfunction
 
   function automatic logic signed [15:0] saturate_16(input logic signed [21:0] value);
@@ -75,6 +83,7 @@ module interpolator (
   logic valid_9;
   logic valid_10;
   logic valid_11;
+  logic valid_12;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,6 +98,7 @@ module interpolator (
       valid_9 <= 1'b0;
       valid_10 <= 1'b0;
       valid_11 <= 1'b0;
+      valid_12 <= 1'b0;
     end else begin
       valid_1 <= chan_valid;
       valid_2 <= valid_1;
@@ -101,6 +111,7 @@ module interpolator (
       valid_9 <= valid_8;
       valid_10 <= valid_9;
       valid_11 <= valid_10;
+      valid_12 <= valid_11;
     end
   end
 
@@ -418,11 +429,19 @@ module interpolator (
   end
 
   // score and fisher terms on four shared multipliers
-  // each multiplier reads only its own operand registers, and the choice of
-  // operand is made as the register loads, to keep the select fan-out and the
-  // operand muxes off the multiply paths
-  //   valid_8: n * rm, gxi * rm, and gyi * gxs, gyi * gys of the channel before
-  //   valid_9: gyi * rm, gxi * t, gyi * t, gxi * gxs
+  // each multiplier reads only its own operand registers, and every product
+  // is registered before any saturation, select or sum, because the product
+  // followed by the saturation and the operand select did not meet timing
+  // once placed. t, gxs and gys therefore reach an operand register two
+  // cycles after their multiply, and the multiplies that use them follow in
+  // the third and fourth cycle of the channel:
+  //   valid_8:  n * rm, gxi * rm (and gxi * t, gyi * t of the channel before)
+  //   valid_9:  gyi * rm (and gxi * gxs, gyi * gxs, gyi * gys of the channel before)
+  //   valid_10: gxi * t, gyi * t
+  //   valid_11: gxi * gxs, gyi * gxs, gyi * gys
+  // channels enter on one parity of the cycle count only (the scheduler
+  // issues them on odd slot cycles), so the multiplier uses of two channels
+  // interleave without collision; the assertion channel_parity checks this
   logic [31:0]        product_1;
   logic [31:0]        product_2;
   logic [31:0]        product_3;
@@ -435,21 +454,43 @@ module interpolator (
   logic signed [15:0] operand_3b;
   logic signed [15:0] operand_4a;
   logic signed [15:0] operand_4b;
+  logic signed [15:0] gx_held;
+  logic signed [15:0] gxs_held;
 
   assign product_1 = multiply_16(operand_1a, valid_9, operand_1b, 1'b0);
-  assign product_2 = multiply_16(operand_2a, 1'b1, operand_2b, valid_9);
+  assign product_2 = multiply_16(operand_2a, 1'b1, operand_2b, valid_11);
   assign product_3 = multiply_16(operand_3a, 1'b1, operand_3b, 1'b1);
   assign product_4 = multiply_16(operand_4a, 1'b1, operand_4b, 1'b1);
 
+  logic [31:0]        held_1;
+  logic signed [31:0] held_2;
+  logic signed [31:0] held_3;
+  logic signed [31:0] held_4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_1 <= '0;
+      held_2 <= '0;
+      held_3 <= '0;
+      held_4 <= '0;
+    end else begin
+      held_1 <= product_1;
+      held_2 <= product_2;
+      held_3 <= product_3;
+      held_4 <= product_4;
+    end
+  end
+
+  // held_1 is n * rm in the valid_9 cycle and gyi * rm in the valid_10 cycle;
   // n * rm is never negative, so t saturates only at the top
   logic [21:0]        scaled_1;
   logic signed [15:0] t;
   logic signed [15:0] gxs;
   logic signed [15:0] gys;
 
-  assign scaled_1 = 22'(product_1 >> 10);
+  assign scaled_1 = 22'(held_1 >> 10);
   assign t        = (scaled_1 > 22'd36863) ? 16'sd32767 : 16'(scaled_1 - 22'd4096);
-  assign gxs      = saturate_16($signed(product_2[31:10]));
+  assign gxs      = saturate_16($signed(held_2[31:10]));
   assign gys      = saturate_16($signed(scaled_1));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -462,47 +503,36 @@ module interpolator (
       operand_3b <= '0;
       operand_4a <= '0;
       operand_4b <= '0;
+      gx_held    <= '0;
+      gxs_held   <= '0;
     end else begin
       if (valid_7) begin
         operand_1a <= count_product;
         operand_1b <= column_a;
         operand_2a <= column_b;
         operand_2b <= column_a;
+        gx_held    <= column_b;
       end else if (valid_8) begin
         operand_1a <= column_a;
-        operand_2b <= t;
       end
 
-      if (valid_8) begin
-        operand_3a <= column_a;
+      if (valid_9) begin
+        operand_3a <= gx_held;
         operand_3b <= t;
-        operand_4a <= operand_2a;
-        operand_4b <= gxs;
-      end else if (valid_9) begin
-        operand_3b <= operand_4b;
-        operand_4a <= operand_3a;
+        operand_4a <= operand_1a;
+        operand_4b <= t;
+        gxs_held   <= gxs;
+      end else if (valid_10) begin
+        operand_2a <= operand_3a;
+        operand_2b <= gxs_held;
+        operand_3a <= operand_4a;
+        operand_3b <= gxs_held;
         operand_4b <= gys;
       end
     end
   end
 
-  logic signed [31:0] term_2;
-  logic signed [31:0] term_3;
-  logic signed [31:0] term_4;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      term_2 <= '0;
-      term_3 <= '0;
-      term_4 <= '0;
-    end else begin
-      term_2 <= product_2;
-      term_3 <= product_3;
-      term_4 <= product_4;
-    end
-  end
-
-  // sums: sx, sy, ixx and smu after stage 10, ixy and iyy after stage 11
+  // sums: sx and sy after stage 11, ixx, ixy, iyy and smu after stage 12
   // sixteen terms of at most 2^30 fit in 36 bits, so the upper four bits of
   // every sum are sign copies
   logic signed [35:0] total_sx;
@@ -513,15 +543,7 @@ module interpolator (
   logic               starting;
   logic [2:0]         context_late;
   logic               last_late;
-  logic signed [35:0] base_3;
-  logic signed [35:0] base_4;
-  logic signed [35:0] total_3;
-  logic signed [35:0] total_4;
-
-  assign base_3  = valid_11 ? total_ixy : total_sy;
-  assign base_4  = valid_11 ? total_iyy : total_ixx;
-  assign total_3 = base_3 + 36'(term_3);
-  assign total_4 = base_4 + 36'(term_4);
+  logic [15:0]        m_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -534,28 +556,37 @@ module interpolator (
       starting     <= 1'b1;
       context_late <= '0;
       last_late    <= 1'b0;
+      m_late       <= '0;
       sums_valid   <= 1'b0;
       sums_context <= '0;
     end else begin
       if (valid_10) begin
         context_late <= context_total;
         last_late    <= last_total;
-        total_sx     <= starting ? 36'(term_2) : total_sx + 36'(term_2);
-        total_sy     <= starting ? 36'(term_3) : total_3;
-        total_ixx    <= starting ? 36'(term_4) : total_4;
-        sum_mu       <= starting ? 20'(m) : sum_mu + 20'(m);
+        m_late       <= m;
       end
 
       if (valid_11) begin
-        total_ixy <= starting ? 36'(term_3) : total_3;
-        total_iyy <= starting ? 36'(term_4) : total_4;
+        total_sx <= starting ? 36'(held_3) : total_sx + 36'(held_3);
+        total_sy <= starting ? 36'(held_4) : total_sy + 36'(held_4);
+      end
+
+      if (valid_12) begin
+        total_ixx <= starting ? 36'(held_2) : total_ixx + 36'(held_2);
+        total_ixy <= starting ? 36'(held_3) : total_ixy + 36'(held_3);
+        total_iyy <= starting ? 36'(held_4) : total_iyy + 36'(held_4);
+        sum_mu    <= starting ? 20'(m_late) : sum_mu + 20'(m_late);
         starting  <= last_late;
       end
 
-      sums_valid   <= valid_11 && last_late;
+      sums_valid   <= valid_12 && last_late;
       sums_context <= context_late;
     end
   end
+
+  // two channels never enter one or three cycles apart, which the shared
+  // multipliers and the operand registers above rely on
+  channel_parity: assert property (@(posedge clk) !(chan_valid && (valid_1 || valid_3)));
 
   assign sum_sx  = 40'(total_sx);
   assign sum_sy  = 40'(total_sy);

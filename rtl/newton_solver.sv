@@ -177,13 +177,10 @@ module newton_solver (
     endcase
   end
 
-  // unsigned array with a correction for each negative operand, which maps
-  // to about half the cells of a full-width signed product
-  logic [35:0] signed_product;
+  // an 18 x 18 signed array with its result at 36 bits
+  logic signed [35:0] signed_product;
 
-  assign signed_product = 36'($unsigned(operand_a)) * 36'($unsigned(operand_b))
-                        - (operand_a[17] ? {$unsigned(operand_b), 18'd0} : 36'd0)
-                        - (operand_b[17] ? {$unsigned(operand_a), 18'd0} : 36'd0);
+  assign signed_product = operand_a * operand_b;
   assign difference     = 37'(product_held) - 37'(product);
 
   always_ff @(posedge clk or negedge rst_n) begin

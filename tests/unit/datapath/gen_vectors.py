@@ -2,7 +2,10 @@
 """Writes the vector files of the datapath unit benches from the reference model.
 
 Every line holds hexadecimal fields. With --corrupt UNIT one expected value of
-that unit is changed, and its bench must then fail.
+that unit is changed, and its bench must then fail. With --odd-gap one channel
+of the interpolator enters three cycles after the one before, which the
+scheduler never does, and the interpolator's channel_parity assertion must
+then stop the bench.
 """
 
 import argparse
@@ -107,7 +110,8 @@ def interpolator_vectors(rng, steps):
             terms = model.interpolate_channel(*corners, fx, fy, count)
             for index, name in enumerate(("sx", "sy", "ixx", "ixy", "iyy", "m")):
                 sums[index] += terms[name]
-            gap = 2 if rng.random() < 0.8 else rng.randint(3, 6)
+            # the scheduler issues channels on odd slot cycles only, so gaps are even
+            gap = 2 if rng.random() < 0.8 else 2 * rng.randint(2, 3)
             channels.append([gap, context, int(channel == 15), count, fx, fy, row_odd, col_odd, channel >> 3] + corners)
         for fields in channels:
             line = [str(fields[0]), str(fields[1]), str(fields[2]), hex_field(fields[3], 16), hex_field(fields[4], 8),
@@ -211,6 +215,7 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", choices=["divider", "interpolator", "newton_solver"])
+    parser.add_argument("--odd-gap", action="store_true")
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
@@ -223,6 +228,10 @@ def main():
     for name, (lines, position, checked) in units.items():
         if name == arguments.corrupt:
             corrupt(lines, rng, position, checked)
+        if name == "interpolator" and arguments.odd_gap:
+            fields = lines[len(lines) // 2].split()
+            fields[0] = "3"
+            lines[len(lines) // 2] = " ".join(fields)
         (arguments.out / f"{name}.vec").write_text("\n".join(lines) + "\n")
 
 

@@ -47,7 +47,7 @@ module interpolator_tb;
     .sum_mu       (sum_mu)
   );
 
-  localparam int LATENCY = 12;
+  localparam int LATENCY = 13;
 
   typedef struct {
     longint      cycle;

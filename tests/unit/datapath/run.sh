@@ -44,4 +44,16 @@ for unit in divider interpolator newton_solver; do
     status=1
   fi
 done
+
+# a channel three cycles after the one before must trip the interpolator's channel_parity assertion
+python3 "$here/gen_vectors.py" --out "$out/odd_gap" --odd-gap
+if timeout 10 "$out/interpolator/interpolator_tb" +vectors="$out/odd_gap/interpolator.vec" > "$out/interpolator.odd_gap.log" 2>&1; then
+  echo "FAIL interpolator: an odd channel gap passed"
+  status=1
+elif grep -q "channel_parity" "$out/interpolator.odd_gap.log"; then
+  echo "odd channel gap caught: channel_parity assertion"
+else
+  echo "FAIL interpolator: an odd channel gap failed without the channel_parity assertion"
+  status=1
+fi
 exit $status
