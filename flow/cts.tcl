@@ -31,6 +31,9 @@ foreach lib $kit_libs_fast {
   read_liberty -corner fast $lib
 }
 source $kit_platform/setRC.tcl
+# The platform's clock wire resistance is about four times that of the upper layers that the long clock
+# routes take. With it the trunk and arms looked slow, and the balance put the hub 0.35 ns late once extracted.
+set_wire_rc -clock -layers {Metal4 Metal5}
 set ::clock_tree_built 0
 source $::env(FUNC_SDC)
 set_dont_use $kit_dont_use
@@ -42,7 +45,7 @@ proc add_clock_buffer {name master x y driver_net} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $cell $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $driver_net
   [$inst findITerm X] connect $net
@@ -164,20 +167,24 @@ foreach {arm arm_y} [list north $north_y south $south_y] {
   set arm_net [add_clock_path clk_htree_$arm clk_htree_${arm}_node $cts_trunk_cell \
     [list $column_x $center_y $column_x $arm_y] $step $center_net]
   foreach {side side_x} [list west $west_x east $east_x] {
-    set tap_net [add_clock_path clk_htree_${arm}_$side clk_tap_${arm}_$side $cts_trunk_cell \
-      [list $column_x $arm_y $side_x $arm_y] $step $arm_net]
-    lappend taps [$tap_net getName] $side_x $arm_y
+    add_clock_path clk_htree_${arm}_$side clk_tap_${arm}_$side $cts_trunk_cell \
+      [list $column_x $arm_y $side_x $arm_y] $step $arm_net
+    lappend taps clk_tap_${arm}_$side $side_x $arm_y
   }
 }
 
 # hub tap at the center
-set hub_net [add_clock_buffer clk_tap_hub $cts_trunk_cell $column_x [expr {$center_y - 10 * $dbu}] $center_net]
-lappend taps [$hub_net getName] $column_x $center_y
+add_clock_buffer clk_tap_hub $cts_trunk_cell $column_x [expr {$center_y - 10 * $dbu}] $center_net
+lappend taps clk_tap_hub $column_x $center_y
 
 # Clock gates hang one level above the taps, on the net that feeds the tap buffer. That skips the tap
 # buffer and the first levels of the tap tree, which make up for the gate and the tree behind it.
 proc tap_feed {tap} {
   return [[[[ord::get_db_block] findInst $tap] findITerm A] getNet]
+}
+
+proc tap_net {tap} {
+  return [[[[ord::get_db_block] findInst $tap] findITerm X] getNet]
 }
 
 # each SRAM clock pin shares one leaf buffer with the clock gates of its own wrapper
@@ -237,7 +244,7 @@ foreach iterm [$clk_root getITerms] {
     lappend other_gates $iterm
     dict incr moved "$tap (gates above)"
   } else {
-    $iterm connect [$block findNet $tap]
+    $iterm connect [tap_net $tap]
     dict incr moved $tap
   }
 }
@@ -288,8 +295,8 @@ proc clock_nets_below {net} {
 repair_clock_inverters
 set clock_nets [dict create]
 foreach {tap x y} $taps {
-  dict set clock_nets $tap 1
-  clock_nets_below [$block findNet $tap]
+  dict set clock_nets [[tap_net $tap] getName] 1
+  clock_nets_below [tap_net $tap]
 }
 foreach iterm $gate_roots {
   set net [[[$iterm getInst] getFirstOutput] getNet]
@@ -358,7 +365,7 @@ proc mean_arrival {pins} {
 
 set groups [dict create]
 foreach {tap x y} $taps {
-  dict set groups $tap [list [[$block findInst $tap] findITerm A] [tree_sinks [$block findNet $tap]]]
+  dict set groups $tap [list [[$block findInst $tap] findITerm A] [tree_sinks [tap_net $tap]]]
 }
 foreach iterm $other_gates {
   set gate [$iterm getInst]

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-foreach {name value} {
+foreach {name value} [subst {
   eco_odb build/flow/final/mangabey.odb
   eco_spef_dir build/signoff/mangabey/parasitics
   eco_spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -8,14 +8,13 @@ foreach {name value} {
   eco_setup_margin 0.0
   eco_hold_margin 0.03
   eco_antenna_rounds 3
-  route_layers Metal2-Metal5
-  route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+  route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   route_diode sg13g2_antennanp
   route_antenna_margin 20
   finish_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   extract_capacitance_scale {slow 1.12 fast 0.88}
-} {
+}] {
   if {![info exists $name]} {
     set $name $value
   }
@@ -124,6 +123,21 @@ foreach inst $changed {
     }
   }
 }
+# A new session of the router reads the off-grid jogs at the SRAM pins back as non-orthogonal wires
+# (DRT-1010), so every net on an SRAM pin is routed again whenever the round routes at all.
+if {[dict size $touched] > 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $kit_sram} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -143,11 +157,11 @@ if {[dict size $touched] > 0} {
       break
     }
     puts "antenna round $round: $violations nets"
-    repair_antennas $route_diode -iterations 5 -ratio_margin $route_antenna_margin
+    # Jumpers inserted here gave the router non-orthogonal wires (DRT-1010), so only diodes are used.
+    repair_antennas $route_diode -iterations 5 -ratio_margin $route_antenna_margin -diode_only
     detailed_route {*}$route_args
   }
 }
-check_antennas -report_file $out/antenna.rpt
 if {![design_is_routed]} {
   utl::error FLW 601 "design has unrouted nets after the ECO"
 }
@@ -157,6 +171,7 @@ check_placement
 global_connect
 write_db $out/mangabey.odb
 write_def $out/mangabey.def
+puts "antenna violations: [check_antennas]"
 
 # timing after the round
 read_corner_parasitics 0

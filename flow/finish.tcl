@@ -1,10 +1,10 @@
 source flow/settings.tcl
 
-foreach {name value} {
+foreach {name value} [subst {
   finish_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   extract_capacitance_scale {slow 1.12 fast 0.88}
-} {
+}] {
   if {![info exists $name]} {
     set $name $value
   }

@@ -41,7 +41,9 @@ if {[llength $macros] != 8} {
 
 set grid 30.24
 set needed [expr {($cell_area + $macro_area + $floorplan_sensor_area) / $floorplan_utilization}]
-set side [expr {ceil(sqrt($needed) / $grid) * $grid}]
+# the side goes to the nearest whole grid step, which keeps starting utilization within one point of the target
+# (a step of 30.24 um moves it by about three points at this size, so rounding up can miss by more than one)
+set side [expr {round(sqrt($needed) / $grid) * $grid}]
 set pad_depth [expr {$floorplan_bondpad_size + $floorplan_sealring_offset + $floorplan_pad_height}]
 set offset [expr {ceil(($pad_depth + $floorplan_core_margin) / $grid) * $grid}]
 set die [expr {$side + 2 * $offset}]

@@ -100,22 +100,29 @@ def fill_front_end(input_path, output_path, margin, top_name):
         sys.exit("no seal ring in the layout")
     inside = seal.merged().holes().merged()
 
+    # cell outlines keep the fill away, apart from the seal ring, vias and the metal fill
     blocked = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
-        if instance.cell.is_pcell_variant() or "fill" in name.lower() or "FILL" in name:
+        if name == "sealring" or name.startswith("VIA") or "fill" in name.lower():
             continue
         blocked.insert(instance.bbox())
     blocked.merge()
     free = (inside.sized(int(-2.0 / dbu)) - blocked.sized(int(margin / dbu))).merged()
 
-    # Activ squares of 3.4 um on a 5 um pitch, as in the kit's own pattern, each crossed by a gate bar
-    # with 0.4 um end caps
+    # Activ squares of 3.6 um on a 4.8 um pitch, each crossed by two gate bars with 0.18 um end caps.
+    # This is denser than the kit's own pattern, because that one leaves both layers under their global minimum.
     tile = layout.create_cell("mangabey_fill_front_end")
-    tile.shapes(layout.layer(*ACTIV_FILL)).insert(db.Box(800, 800, 4200, 4200))
-    tile.shapes(layout.layer(*GATPOLY_FILL)).insert(db.Box(400, 1800, 4600, 3200))
-    pitch = int(5.0 / dbu)
+    tile.shapes(layout.layer(*ACTIV_FILL)).insert(db.Box(600, 600, 4200, 4200))
+    gate_fill = tile.shapes(layout.layer(*GATPOLY_FILL))
+    gate_fill.insert(db.Box(420, 800, 4380, 2000))
+    gate_fill.insert(db.Box(420, 2800, 4380, 4000))
+    pitch = int(4.8 / dbu)
     top.fill_region(free, tile.cell_index(), db.Box(0, 0, pitch, pitch), None)
+    placed = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
+    if placed == 0:
+        sys.exit("no room found for the Activ and GatPoly fill")
+    print(f"front-end fill: {placed} tiles")
     layout.write(output_path)
     return layout, top
 

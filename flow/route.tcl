@@ -2,8 +2,7 @@ source flow/settings.tcl
 
 foreach {name value} {
   route_threads 8
-  route_layers Metal2-Metal5
-  route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+  route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   route_diode sg13g2_antennanp
   route_antenna_margin 30
   route_antenna_rounds 3
@@ -38,6 +37,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $route_signal_layers -clock $route_signal_layers
+# Adjustments of 0.65 and 0.5 on Metal2 and Metal3 still had overflow after 56 extra iterations (40 minutes)
+# at this placement density. These lower ones route without overflow in four minutes.
 dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

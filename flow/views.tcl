@@ -1,10 +1,10 @@
 source flow/settings.tcl
 
-foreach {name value} {
+foreach {name value} [subst {
   views_odb build/flow/final/mangabey.odb
   extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   extract_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
-} {
+}] {
   if {![info exists $name]} {
     set $name $value
   }
