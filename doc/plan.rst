@@ -338,7 +338,7 @@ A step update that is not the last returns at t0+33, 17 cycles after its sums. A
 Floorplan
 ---------
 
-The core is square and sized for 52% starting utilization, which counts the synthesized cell area, the macros and the sensor against the core area. Synthesis gives 630,161 um2 of cells (run ``place-4``), the eight macros take 1,200,819 um2 (784.48 x 191.34 um each) and the sensor 43,200 um2, so 52% needs a side of 1,898.5 um. The side is rounded up to 1,905.12 um, the next multiple of 30.24 um, which is a whole number of rows (3.78 um) and of placement sites (0.48 um). Starting utilization is then 51.6%. The pad ring adds 362.88 um on each side (pads of 180 um, bond pads of 70 um, 70 um of seal-ring clearance and a margin, rounded to the same grid), so the die is 2,630.88 um square.
+The core is square and sized for 52% starting utilization, which counts the synthesized cell area, the macros and the sensor against the core area. Synthesis gives 650,272 um2 of cells (run ``place-6``), the eight macros take 1,200,819 um2 (784.48 x 191.34 um each) and the sensor 43,200 um2, so 52% needs a side of 1,908.6 um. The side goes to the nearest multiple of 30.24 um, which is a whole number of rows (3.78 um) and of placement sites (0.48 um), so it is 1,905.12 um and starting utilization is 52.2%. One step of 30.24 um moves utilization by about three points at this size. The pad ring adds 362.88 um on each side (pads of 180 um, bond pads of 70 um, 70 um of seal-ring clearance and a margin, rounded to the same grid), so the die is 2,630.88 um square.
 
 Coordinates below are core coordinates.
 

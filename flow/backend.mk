@@ -12,11 +12,14 @@ gds: $(BUILD)/final/mangabey.gds
 eco: $(BUILD)/eco/mangabey.odb
 views: $(VIEWS)/mangabey.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mangabey_$(corner).lib)
 
-$(BUILD)/cts/inputs.sha256: FORCE flow/cts.tcl flow/settings.tcl $(BUILD)/place/mangabey.odb $(FUNC_SDC)
-	$(call stamp,kit cts)
+$(BUILD)/cts/inputs.sha256: FORCE flow/cts.tcl flow/test_hold.tcl flow/settings.tcl $(BUILD)/place/mangabey.odb \
+    $(FUNC_SDC) constraints/mangabey_shift.sdc
+	$(call stamp,kit cts test_hold)
 
+# the tree with func repair, then hold repair with the shift constraints
 $(BUILD)/cts/mangabey.odb: $(BUILD)/cts/inputs.sha256
 	$(call timed,$(OPENROAD_BACKEND) flow/cts.tcl,cts)
+	$(call timed,$(OPENROAD_BACKEND) flow/test_hold.tcl,test_hold)
 
 $(BUILD)/route/inputs.sha256: FORCE flow/route.tcl flow/settings.tcl $(BUILD)/cts/mangabey.odb $(FUNC_SDC)
 	$(call stamp,kit floorplan route)

@@ -4,6 +4,7 @@ foreach {name value} {
   cts_trunk_cell sg13g2_buf_16
   cts_trunk_step 400.0
   cts_sram_cell sg13g2_buf_8
+  cts_test_mux_cell sg13g2_mux2_2
   cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   cts_root_buffer sg13g2_buf_16
   cts_cluster_size 8
@@ -227,6 +228,23 @@ foreach macro $macros {
   lappend sram_leaves $macro $clock_pin $gate_pins
   lappend gate_roots {*}$gate_pins
   puts "$macro_name: leaf $leaf_name above $tap with [llength $gate_pins] clock gates"
+}
+
+# test clock muxes on the trunk center
+# In test mode the event input and ring trees hang below these muxes. Fed from a tap's leaf through the
+# smallest mux they reached their registers 2 ns after the core registers, which broke hold on the scan chain
+# hops into them (signoff shift and capture modes), so each mux is upsized and fed from the trunk center.
+foreach iterm [$clk_root getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_mux2_1"} {
+    continue
+  }
+  set pin_name [[$iterm getMTerm] getName]
+  $inst swapMaster [[ord::get_db] findMaster $cts_test_mux_cell]
+  set iterm [$inst findITerm $pin_name]
+  $iterm disconnect
+  $iterm connect $center_net
+  puts "[$inst getName]: $cts_test_mux_cell on [$center_net getName]"
 }
 
 # remaining sinks to their nearest tap, other clock gates above it
@@ -479,4 +497,4 @@ report_tns -max
 report_tns -min
 report_design_area
 
-write_db $out/mangabey.odb
+write_db $out/mangabey_tree.odb

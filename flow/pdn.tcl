@@ -22,6 +22,9 @@ add_global_connection -net AVDD -inst_pattern {^u_sensor$} -pin_pattern {^AVDD$}
 add_global_connection -net AVSS -inst_pattern {^u_sensor$} -pin_pattern {^AVSS$} -ground
 add_global_connection -net AVDD -inst_pattern {^u_pad_avdd$} -pin_pattern {^pad$}
 add_global_connection -net AVSS -inst_pattern {^u_pad_avss$} -pin_pattern {^pad$}
+# the analog pads have no port, so their bond pads are joined to the supply here
+add_global_connection -net AVDD -inst_pattern {^IO_BOND_u_pad_avdd$} -pin_pattern {^pad$}
+add_global_connection -net AVSS -inst_pattern {^IO_BOND_u_pad_avss$} -pin_pattern {^pad$}
 global_connect
 
 # The sensor keep-out takes no core strap or rail, so it is obstructed while the grid is built.

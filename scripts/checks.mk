@@ -1,9 +1,9 @@
-.PHONY: checks check-scan check-four-state check-clock check-current-density
+.PHONY: checks check-scan check-four-state check-clock check-current-density check-routing-layers
 
 CHECKS := build/checks
 SIGNOFF_OUT ?= build/signoff/mangabey
 
-checks: check-scan check-four-state check-clock check-current-density
+checks: check-scan check-four-state check-clock check-current-density check-routing-layers
 
 check-scan: $(BUILD)/place/mangabey.odb
 	@mkdir -p $(CHECKS)
@@ -22,3 +22,14 @@ check-clock: $(BUILD)/cts/mangabey.odb
 check-current-density:
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_current_density.py $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/current_density.log
+
+# The signoff routing check counts the bond pads, which a padded chip has on TopMetal2, so this one judges the
+# routed wires alone. It must also fail once with the top layer lowered to Metal4.
+ROUTE_LAYERS := $(shell echo 'source flow/settings.tcl; puts $$route_signal_layers' | tclsh)
+
+check-routing-layers: $(BUILD)/final/mangabey.def
+	@mkdir -p $(CHECKS)
+	@{ python3 scripts/check_routing_layers.py --def $< --layers $(ROUTE_LAYERS) 2>&1 && \
+	  if python3 scripts/check_routing_layers.py --def $< --layers Metal2-Metal4 > $(CHECKS)/routing_layers_bad.log 2>&1; \
+	  then echo "FAIL routing layers: passed with the top layer lowered to Metal4"; exit 1; \
+	  else echo "bad input caught: $$(grep -m1 FAIL $(CHECKS)/routing_layers_bad.log)"; fi; } | tee $(CHECKS)/routing_layers.log
