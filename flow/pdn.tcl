@@ -71,7 +71,10 @@ foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
-# sensor supplies: Metal3 from the pad under the ring, a via stack in the keep-out, TopMetal2 up to the pin
+# sensor supplies on TopMetal2 from their pads
+# The pad's core-side pin is on Metal2 and Metal3 only, so a short Metal3 piece climbs to TopMetal2 by a via
+# stack between the pad and the core ring. The south side of the ring is on TopMetal2 too, so both rings are cut
+# where the straps pass, and the straps then cross the keep-out on TopMetal2 alone.
 proc via_array {swire via x1 y1 x2 y2 pitch} {
   set pitch [dbu $pitch]
   for {set x [expr {$x1 + $pitch / 2}]} {$x + $pitch / 2 <= $x2} {incr x $pitch} {
@@ -80,23 +83,55 @@ proc via_array {swire via x1 y1 x2 y2 pitch} {
     }
   }
 }
+set top2 [$tech findLayer TopMetal2]
 set half [dbu [expr {$pdn_sensor_strap_width / 2.0}]]
-set stack_y1 [expr {[$core yMin] + [dbu 5.0]}]
-set stack_y2 [expr {$stack_y1 + 2 * $half}]
-foreach net_name {AVDD AVSS} pad_name {u_pad_avdd u_pad_avss} {
+set ring_gap [dbu $pdn_sensor_ring_gap]
+set strap_x {}
+foreach net_name {AVDD AVSS} {
+  set pin_box [[$sensor findITerm $net_name] getBBox]
+  lappend strap_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / 10 * 10}]
+}
+
+# one ring gap over both straps, so that no piece of ring is left between them
+set gap_x1 [expr {[tcl::mathfunc::min {*}$strap_x] - $half - $ring_gap}]
+set gap_x2 [expr {[tcl::mathfunc::max {*}$strap_x] + $half + $ring_gap}]
+foreach ring_net_name {VDD VSS} {
+  foreach swire [[$block findNet $ring_net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top2 || [$box yMin] >= [$core yMin]
+          || [$box xMax] <= $gap_x1 || [$box xMin] >= $gap_x2} {
+        continue
+      }
+      set left [list [$box xMin] [$box yMin] $gap_x1 [$box yMax]]
+      set right [list $gap_x2 [$box yMin] [$box xMax] [$box yMax]]
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      foreach part [list $left $right] {
+        lassign $part left_x bottom right_x top
+        if {$right_x > $left_x} {
+          odb::dbSBox_create $swire $top2 {*}$part $type
+        }
+      }
+    }
+  }
+}
+
+foreach net_name {AVDD AVSS} pad_name {u_pad_avdd u_pad_avss} x $strap_x {
   set net [$block findNet $net_name]
   set pin_box [[$sensor findITerm $net_name] getBBox]
   set pad_box [[$block findInst $pad_name] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set x [expr {$x / 10 * 10}]
   set x1 [expr {$x - $half}]
   set x2 [expr {$x + $half}]
+
+  # pad pin, stack and strap
+  set stack_y1 [expr {[$pad_box yMax] + [dbu 0.5]}]
+  set stack_y2 [expr {$stack_y1 + 2 * $half}]
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire [$tech findLayer Metal3] $x1 [expr {[$pad_box yMax] - [dbu 1.0]}] $x2 $stack_y2 STRIPE
   foreach layer {Metal4 Metal5 TopMetal1} {
     odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $stack_y1 $x2 $stack_y2 STRIPE
   }
-  odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x1 $stack_y1 $x2 [$pin_box yMax] STRIPE
+  odb::dbSBox_create $swire $top2 $x1 $stack_y1 $x2 [$pin_box yMax] STRIPE
   via_array $swire [$tech findVia Via3_s] $x1 $stack_y1 $x2 $stack_y2 0.48
   via_array $swire [$tech findVia Via4_s] $x1 $stack_y1 $x2 $stack_y2 0.48
   via_array $swire [$tech findVia TopVia1EWNS] $x1 $stack_y1 $x2 $stack_y2 1.6

@@ -84,6 +84,7 @@ set pdn_top1_pitch 75.6
 set pdn_top2_width 4.0
 set pdn_top2_pitch 75.6
 set pdn_sensor_strap_width 10.0
+set pdn_sensor_ring_gap 5.0
 set pdn_sram_pitch 18.0
 
 # placement
