@@ -7,6 +7,7 @@ from collections import defaultdict
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 OUTPUTS = {"Q", "Q_N", "X", "Y", "p2c", "c2p_out", "GCLK"}
+NET = re.compile(r"\\\S+|[\w\[\]]+")
 
 
 def read_netlist(path):
@@ -16,6 +17,7 @@ def read_netlist(path):
     cells = {}
     sinks = defaultdict(list)
     drivers = {}
+    memory_outputs = set()
     for statement in body.split(";"):
         match = INSTANCE.match(statement)
         if not match or match.group(1) in ("input", "output", "wire", "assign", "inout"):
@@ -23,12 +25,14 @@ def read_netlist(path):
         cell, name, connections = match.groups()
         pins = dict(PIN.findall(connections))
         cells[name.strip()] = (cell, pins)
+        if cell.startswith("RM_IHPSG13") and "A_DOUT" in pins:
+            memory_outputs.update(NET.findall(pins["A_DOUT"]))
         for pin, net in pins.items():
             if pin in OUTPUTS:
                 drivers[net] = (name.strip(), pin)
             else:
                 sinks[net].append((name.strip(), pin))
-    return cells, sinks, drivers
+    return cells, sinks, drivers, memory_outputs
 
 
 def is_flop(cell):
@@ -39,6 +43,16 @@ def falling(cells, drivers, name):
     clock = cells[name][1].get("CLK")
     driver = drivers.get(clock)
     return driver is not None and cells[driver[0]][0].startswith("sg13g2_inv")
+
+
+def reads_memory(cells, drivers, memory_outputs, name):
+    net = cells[name][1].get("D")
+    while net not in memory_outputs:
+        driver = drivers.get(net)
+        if driver is None or not cells[driver[0]][0].startswith("sg13g2_buf"):
+            return False
+        net = cells[driver[0]][1]["A"]
+    return True
 
 
 def next_stage(cells, sinks, net, mux):
@@ -98,15 +112,18 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--capture-mask", required=True)
     arguments = parser.parse_args()
 
-    cells, sinks, drivers = read_netlist(arguments.netlist)
+    cells, sinks, drivers, memory_outputs = read_netlist(arguments.netlist)
     reported = reported_lengths(arguments.report)
     flops = {name for name, (cell, _) in cells.items() if is_flop(cell)}
     problems = []
     plusargs = []
     covered = set()
     divider_chain = -1
+    mask = defaultdict(int)
+    masked = 0
 
     for chain in range(arguments.chains):
         try:
@@ -131,11 +148,27 @@ def main():
         print(f"chain {chain}: {len(members)} flops ({rising} rising edge), first {members[0]}, last {members[-1]}")
         plusargs.append(f"+length{chain}={rising}")
 
+        # bit c of the unload comes from the rising-edge flop c places before the scan output
+        shifted = [name for name, edge in zip(members, edges) if not edge]
+        for cycle, name in enumerate(reversed(shifted)):
+            if reads_memory(cells, drivers, memory_outputs, name):
+                mask[cycle] |= 1 << chain
+                masked += 1
+
     if missing := flops - covered:
         problems.append(f"{len(missing)} scan flops on no chain, for example {sorted(missing)[0]}")
     if divider_chain < 0:
         problems.append("no chain starts with a falling-edge flop")
     plusargs.append(f"+divider_chain={divider_chain}")
+    if not memory_outputs:
+        problems.append("no SRAM read data found in the netlist")
+    print(f"{masked} flops take SRAM read data in capture")
+
+    # flops that take SRAM read data, one hex word of chain bits per unload cycle
+    longest = max((int(argument.split("=")[1]) for argument in plusargs if argument.startswith("+length")), default=0)
+    with open(arguments.capture_mask, "w") as stream:
+        stream.write("".join(f"{mask[cycle]:x}\n" for cycle in range(longest)))
+    plusargs.append(f"+capture_mask={arguments.capture_mask}")
 
     for problem in problems:
         print(f"error: {problem}")

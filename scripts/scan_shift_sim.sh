@@ -31,8 +31,17 @@ EOF
 fi
 [ -s "$netlist" ] || fail "$netlist is missing"
 
+# SCAN_PLANT=1 leaves the D input of one flop open, so the capture must report an unknown bit and fail
+if [ "${SCAN_PLANT:-0}" = 1 ]; then
+  awk 'done != 1 && /^ *sg13g2_sdfrbpq_1 / && !/read_data/ { inside = 1; print "planted: open D on " $2 > "/dev/stderr" }
+       inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D()"); inside = 0; done = 1 }
+       { print }' "$netlist" > "$work/mangabey_planted.v" || fail "the fault could not be planted"
+  netlist=$work/mangabey_planted.v
+  grep -q '\.D()' "$netlist" || fail "the fault could not be planted"
+fi
+
 python3 scripts/scan_chains.py "$netlist" --report "$chain_report" --plusargs "$work/plusargs.txt" \
-  | tee "$work/chains.log" || fail "the chains do not trace, see $work/chains.log"
+  --capture-mask "$work/capture_mask.hex" | tee "$work/chains.log" || fail "the chains do not trace, see $work/chains.log"
 
 # Flops get a 100 ps clock-to-Q delay in a scratch copy of the kit's models, because with zero delay Icarus
 # lets a flop behind a clock gate or clock mux take the value that its neighbour has just launched.
@@ -50,7 +59,7 @@ iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$work/scan_shift.vvp" \
 
 timeout 3600 vvp -n "$work/scan_shift.vvp" $(cat "$work/plusargs.txt") > "$work/sim.log" 2>&1
 status=$?
-grep -v '^PASS\|^FAIL' "$work/sim.log" | grep -i 'chain\|divider\|capture' | head -20
+grep -v '^PASS\|^FAIL' "$work/sim.log" | grep -i 'chain\|divider\|capture' | head -30
 verdict=$(grep -E '^(PASS|FAIL) scan shift' "$work/sim.log" | tail -1)
 [ $status -eq 0 ] || fail "vvp ended with status $status, see $work/sim.log"
 [ -n "$verdict" ] || fail "the simulation gave no verdict, see $work/sim.log"

@@ -57,10 +57,17 @@ module scan_shift_tb;
   logic [CHAINS-1:0] sent [MAX_LENGTH + EXTRA_CYCLES];
   logic [CHAINS-1:0] seen [MAX_LENGTH + EXTRA_CYCLES];
   logic divider_seen [MAX_LENGTH + EXTRA_CYCLES];
+  logic [CHAINS-1:0] loaded [MAX_LENGTH + 1];
+  logic [CHAINS-1:0] memory_read [MAX_LENGTH];
+  string mask_file;
+  int mask_stream;
   logic [31:0] lfsr = 32'hACE1_2468;
   int errors [CHAINS];
   int divider_errors;
   int capture_unknown;
+  int memory_unknown;
+  int capture_changed;
+  int unloaded;
   int failures;
 
   function automatic logic [CHAINS-1:0] next_pattern();
@@ -70,10 +77,12 @@ module scan_shift_tb;
   endfunction
 
   // one shift cycle: drive after the rising edge, as a tester within the input budget, and strobe before the next
-  task automatic shift_cycle(input logic [CHAINS-1:0] data, output logic [CHAINS-1:0] out, output logic divider);
+  task automatic shift_cycle(input logic [CHAINS-1:0] data, input logic enable, output logic [CHAINS-1:0] out,
+                            output logic divider);
     @(posedge clk);
     #(DRIVE_DELAY);
     evt_in_data[CHAINS-1:0] = data;
+    scan_en = enable;
     #(STROBE_DELAY - DRIVE_DELAY);
     out = evt_out_data[CHAINS-1:0];
     divider = evt_out_clk;
@@ -82,6 +91,7 @@ module scan_shift_tb;
   initial begin
     logic [CHAINS-1:0] unused_out;
     logic unused_divider;
+    logic unloaded_bit;
     int cycles;
     int value;
 
@@ -102,12 +112,23 @@ module scan_shift_tb;
       $display("FAIL scan shift: no chain holds the divider");
       $finish;
     end
+    for (int cycle = 0; cycle < MAX_LENGTH; cycle++)
+      memory_read[cycle] = '0;
+    mask_stream = 0;
+    if ($value$plusargs("capture_mask=%s", mask_file))
+      mask_stream = $fopen(mask_file, "r");
+    if (mask_stream == 0) begin
+      $display("FAIL scan shift: no list of the flops that take SRAM read data");
+      $finish;
+    end
+    $fclose(mask_stream);
+    $readmemh(mask_file, memory_read, 0, longest - 1);
 
     // shift
     cycles = longest + EXTRA_CYCLES;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       sent[cycle] = next_pattern();
-      shift_cycle(sent[cycle], seen[cycle], divider_seen[cycle]);
+      shift_cycle(sent[cycle], 1'b1, seen[cycle], divider_seen[cycle]);
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       errors[chain] = 0;
@@ -130,35 +151,58 @@ module scan_shift_tb;
         divider_errors++;
     $display("divider on chain %0d: %0d of %0d bits wrong at evt_out_clk", divider_chain, divider_errors, cycles - 1);
 
-    // capture
-    for (int cycle = 0; cycle < longest; cycle++)
-      shift_cycle(next_pattern(), unused_out, unused_divider);
-    @(posedge clk);
-    #(DRIVE_DELAY);
-    scan_en = 1'b0;
-    @(posedge clk);
-    #(DRIVE_DELAY);
-    scan_en = 1'b1;
-    capture_unknown = 0;
+    // load, then one capture edge with scan_en low, then unload
     for (int cycle = 0; cycle < longest; cycle++) begin
-      shift_cycle('0, seen[cycle], divider_seen[cycle]);
-      for (int chain = 0; chain < CHAINS; chain++)
-        if (cycle < length[chain] && $isunknown(seen[cycle][chain])) begin
+      loaded[cycle] = next_pattern();
+      shift_cycle(loaded[cycle], 1'b1, unused_out, unused_divider);
+    end
+    loaded[longest] = next_pattern();
+    shift_cycle(loaded[longest], 1'b0, unused_out, unused_divider);
+
+    // The first unload strobe falls in the cycle of the capture edge, so it sees the last flop of each chain. A bit
+    // counts as changed when it differs from what a shift edge in place of the capture edge would have given.
+    capture_unknown = 0;
+    memory_unknown = 0;
+    capture_changed = 0;
+    unloaded = 0;
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      shift_cycle('0, 1'b1, seen[cycle], divider_seen[cycle]);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle >= length[chain])
+          continue;
+        unloaded++;
+
+        // Icarus 13 returns 1 from $isunknown of a bit select of an array word even when the bit is known,
+        // so the bit is copied first.
+        unloaded_bit = seen[cycle][chain];
+        if ($isunknown(unloaded_bit) && memory_read[cycle][chain] === 1'b1) begin
+          memory_unknown++;
+        end else if ($isunknown(unloaded_bit)) begin
           if (capture_unknown < 5)
             $display("capture: chain %0d bit %0d is unknown", chain, length[chain] - 1 - cycle);
           capture_unknown++;
+        end else if (unloaded_bit !== loaded[longest + 1 + cycle - length[chain]][chain]) begin
+          capture_changed++;
         end
+      end
     end
-    $display("capture: %0d unknown bits unloaded", capture_unknown);
+    $display("capture: %0d bits unloaded, %0d changed by the capture edge, %0d unknown", unloaded, capture_changed,
+             capture_unknown);
+    $display("capture: %0d unknown bits from SRAM read data are not counted, because the macros hold words never written",
+             memory_unknown);
+    if (capture_changed == 0)
+      $display("capture: no bit changed, so the capture edge did not take functional data");
 
-    failures = divider_errors + capture_unknown;
+    failures = divider_errors + capture_unknown + (capture_changed == 0);
     for (int chain = 0; chain < CHAINS; chain++)
       failures += errors[chain];
     if (failures == 0)
-      $display("PASS scan shift: %0d chains of %0d to %0d shifts, every bit through, no unknown after capture",
-               CHAINS, shortest, longest);
+      $display("PASS scan shift: %0d chains of %0d to %0d shifts, every bit through, no unknown after capture outside %0d SRAM read bits",
+               CHAINS, shortest, longest, memory_unknown);
     else
-      $display("FAIL scan shift: %0d wrong or unknown bits", failures);
+      $display("FAIL scan shift: %0d shift errors, %0d divider errors, %0d unknown after capture, %0d changed by capture",
+               failures - divider_errors - capture_unknown - (capture_changed == 0), divider_errors, capture_unknown,
+               capture_changed);
     $finish;
   end
 
