@@ -65,7 +65,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R11
      - The top macro row at y 1,651 ends 0.34 um above a 1,842 um core.
      - minor
-     - Rows are placed from the top edge down and snapped to the row pitch, and the core side is rounded up to the grid.
+     - Rows are placed from the top edge down and snapped to the row pitch, and the core side is a whole number of 30.24 um grid steps.
      - the floorplan check in CI (macros inside the core and on the row grid)
    * - S1
      - The FIFO has fewer than 17 words free only after the 16th word of a frame is written, so a busy flag that follows the fill level reaches the sender about when a back-to-back frame starts. The second frame is dropped although the sender saw busy low.

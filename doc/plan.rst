@@ -368,7 +368,7 @@ Rows are placed from the top edge down and snapped to the row pitch, so no macro
 
 The hub (loader, context store, scheduler, interpolator and solver) is given a plus-shaped region of 1,049,610 um2: the center column and the inner 300 um of each band on both sides. The region is measured, not enforced, because the global placer diverges with a region that counts the fixed macros and legalization into it did not finish. Unconstrained placement forms the plus shape from the netlist's connectivity, and the run records give the share of hub cells inside it and its density.
 
-The sensor's 25 um keep-out holds no cell and no core strap. AVDD and AVSS run on TopMetal2 from their south pads to the sensor's pins.
+The sensor's 25 um keep-out holds no cell and no core strap. AVDD and AVSS run on TopMetal2 from their south pads to the sensor's pins. The analog pad's core-side pin is on Metal2 and Metal3 only, so each strap starts with a 10 um via stack in the 12.9 um between the pad and the core ring, and both south ring segments are cut over the two straps with 5 um of clearance. The cut leaves the two ring halves joined through the other three sides and the TopMetal1 straps.
 
 The power grid uses Metal1 rails, Metal5 straps across the macros' Metal4 supply pins and over the rows, TopMetal1 vertical and TopMetal2 horizontal straps, and a core ring fed from the four VDD and four VSS pads. Signals route on Metal2 to Metal5.
 

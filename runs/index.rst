@@ -105,6 +105,33 @@ One row for each run that decided something. Timing is at the slow corner with t
      -
      -
      - 43,294 / 630,161
+   * - ``place-5``
+     - ``7ffb5da``
+     - global placement
+     - -0.344 (clk), -0.987 (ports, ideal clocks)
+     - -6.2
+     - -0.703
+     -
+     -
+     - 45,472 / 650,272
+   * - ``place-6``
+     - ``dfa2230``
+     - global placement
+     - -0.226 (clk), -0.734 (ports, ideal clocks)
+     - -5.4
+     - -0.716
+     - 18,181
+     -
+     - 45,472 / 650,272
+   * - ``cts-3``
+     - ``d2f023e``
+     - clock tree, repair, shift-mode hold repair
+     - +0.08
+     - 0.0
+     - -4.72 (output ports, both corners in one session); shift +0.05
+     -
+     -
+     - 45,472 / 650,272
 
 The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``7625c4d`` lines and branches are 100% covered and 90.0% of mutants are caught (95.0% in control logic). Three mutants survive: a lost reset on the interpolator's bank_word register, which no output shows because the register is loaded before use; a redundant seed-start condition in the solver; and a waiting flag in the context store that the fixed slot rotation hides. No stimulus from the specification was found for them.
 
