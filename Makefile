@@ -110,6 +110,10 @@ ci-floorplan: $(BUILD)/place/mangabey.odb
 clean:
 	rm -rf $(BUILD)
 
+# the routed stage that sign-off judges: eco, or final to judge the finished database without the ECO round
+SIGNOFF_STAGE ?= eco
+export SIGNOFF_STAGE
+
 # clock tree, routing and the later stages
 -include flow/backend.mk
 
@@ -118,6 +122,6 @@ clean:
 
 # the whole sign-off: rebuild to GDS, run the command, then the own scripts, which read its output
 .PHONY: signoff
-signoff: $(BUILD)/final/mangabey.gds
-	signoff run signoff/mangabey.toml -j 12 --record --out build/signoff/mangabey; \
+signoff: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
+	signoff run signoff/mangabey.toml -D stage=$(SIGNOFF_STAGE) -j 12 --record --out build/signoff/mangabey; \
 	  status=$$?; $${MAKE:-make} --no-print-directory -k checks || status=1; exit $$status

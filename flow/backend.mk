@@ -4,12 +4,13 @@ OPENROAD_BACKEND := taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads 
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 
-.PHONY: cts route finish gds eco views
+.PHONY: cts route finish gds eco eco-gds views
 cts: $(BUILD)/cts/mangabey.odb
 route: $(BUILD)/route/mangabey.odb
 finish: $(BUILD)/final/mangabey.odb
 gds: $(BUILD)/final/mangabey.gds
 eco: $(BUILD)/eco/mangabey.odb
+eco-gds: $(BUILD)/eco/mangabey.gds
 views: $(VIEWS)/mangabey.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mangabey_$(corner).lib)
 
 $(BUILD)/cts/inputs.sha256: FORCE flow/cts.tcl flow/test_hold.tcl flow/settings.tcl $(BUILD)/place/mangabey.odb \
@@ -43,6 +44,11 @@ $(BUILD)/eco/inputs.sha256: FORCE flow/eco.tcl flow/settings.tcl $(BUILD)/final/
 
 $(BUILD)/eco/mangabey.odb: $(BUILD)/eco/inputs.sha256
 	$(call timed,$(OPENROAD_BACKEND) flow/eco.tcl,eco)
+
+$(BUILD)/eco/mangabey.def: $(BUILD)/eco/mangabey.odb
+
+$(BUILD)/eco/mangabey.gds: $(BUILD)/eco/mangabey.def flow/gds.py flow/settings.tcl
+	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco,gds)
 
 # The abstract, netlist and constraints take one session, and each corner's model and parasitics one more.
 $(VIEWS)/inputs.sha256: FORCE flow/views.tcl flow/settings.tcl $(BUILD)/final/mangabey.odb $(FUNC_SDC)

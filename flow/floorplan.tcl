@@ -289,6 +289,10 @@ odb::dbBlockage_create $block \
   [expr {[$sensor_box xMax] + [dbu $keepout]}] [expr {[$sensor_box yMax] + [dbu $keepout]}]
 puts $report [format "sensor at (%.2f, %.2f), keep-out %.1f um" [expr {$sensor_x - $offset}] [expr {$sensor_y - $offset}] $keepout]
 
+# Rows stop at the macro and sensor halos. Left whole, their Metal1 rails ran across the macros and shorted
+# to the SRAMs' own Metal1 in the extracted layout.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
 # hub region: the centre column and the inner part of each band, in five rectangles
 set column_x1 [expr {$offset + $macro_width + $halo}]
 set column_x2 [expr {$east_x - $halo}]

@@ -89,7 +89,7 @@ def merge(def_path, lefs, extra_gds, black_boxes, top_name, output):
     merged.write(output)
 
 
-def fill_front_end(input_path, output_path, margin, top_name):
+def fill_front_end(input_path, margin, top_name, black_boxes):
     layout = db.Layout()
     layout.read(input_path)
     top = layout.cell(top_name)
@@ -100,31 +100,78 @@ def fill_front_end(input_path, output_path, margin, top_name):
         sys.exit("no seal ring in the layout")
     inside = seal.merged().holes().merged()
 
-    # cell outlines keep the fill away, apart from the seal ring, vias and the metal fill
+    # The kit's metal fill does not see the pins of a black box streamed as its abstract, so fill cells that come
+    # within 5 um of one are taken out.
+    doomed = []
+    for box_instance in top.each_inst():
+        if box_instance.cell.name not in black_boxes:
+            continue
+        area = box_instance.bbox().enlarged(int(5.0 / dbu), int(5.0 / dbu))
+        doomed += [instance for instance in top.each_overlapping_inst(area) if instance.cell.name.endswith("_FILL_CELL")]
+    removed = len(doomed)
+    for instance in doomed:
+        instance.delete()
+    print(f"metal fill cells removed beside black boxes: {removed}")
+
+    # Every cell outline keeps the fill away, the core rows' filler cells too, because those hold their own Activ,
+    # GatPoly and contacts. Only the seal ring, vias and the metal fill are left out.
     blocked = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
-        if name == "sealring" or name.startswith("VIA") or "fill" in name.lower():
+        if name == "sealring" or name.startswith("VIA") or name.endswith("_FILL_CELL"):
             continue
         blocked.insert(instance.bbox())
     blocked.merge()
     free = (inside.sized(int(-2.0 / dbu)) - blocked.sized(int(margin / dbu))).merged()
 
-    # Activ squares of 3.6 um on a 4.8 um pitch, each crossed by two gate bars with 0.18 um end caps.
-    # This is denser than the kit's own pattern, because that one leaves both layers under their global minimum.
+    # An Activ bar and a GatPoly bar side by side in each 4.8 um tile, 0.5 um apart. A gate bar across the Activ
+    # square would draw a transistor, which the layout-versus-schematic check rejects.
     tile = layout.create_cell("mangabey_fill_front_end")
-    tile.shapes(layout.layer(*ACTIV_FILL)).insert(db.Box(600, 600, 4200, 4200))
-    gate_fill = tile.shapes(layout.layer(*GATPOLY_FILL))
-    gate_fill.insert(db.Box(420, 800, 4380, 2000))
-    gate_fill.insert(db.Box(420, 2800, 4380, 4000))
+    tile.shapes(layout.layer(*ACTIV_FILL)).insert(db.Box(400, 600, 2400, 4200))
+    tile.shapes(layout.layer(*GATPOLY_FILL)).insert(db.Box(2900, 600, 4400, 4200))
     pitch = int(4.8 / dbu)
     top.fill_region(free, tile.cell_index(), db.Box(0, 0, pitch, pitch), None)
     placed = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
     if placed == 0:
         sys.exit("no room found for the Activ and GatPoly fill")
     print(f"front-end fill: {placed} tiles")
-    layout.write(output_path)
     return layout, top
+
+
+def fill_metal_gaps(layout, top, black_boxes):
+    """Squares of 1.2 um on a 1.7 um pitch in the gaps that the kit's metal fill cells leave on Metal2 to Metal5.
+
+    The kit's fill cells need wide gaps, so 800 um windows over the hub and the macro rows stayed under the 25%
+    local minimum. A square keeps at least 0.42 um from any metal and from the next square, and stays out of the
+    macros, pads and the sensor.
+    """
+    dbu = layout.dbu
+    seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
+    inside = seal.merged().holes().merged().sized(int(-2.0 / dbu))
+    hard = db.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")) \
+                or name in black_boxes:
+            hard.insert(instance.bbox())
+    hard = hard.merged().sized(int(2.0 / dbu))
+    pitch = int(1.7 / dbu)
+    for number in (10, 30, 50, 67):
+        metal = db.Region()
+        for datatype in (0, 2, 22):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                shapes = top.begin_shapes_rec(index)
+                shapes.unselect_cells("RM_IHPSG13*")
+                shapes.unselect_cells("sg13g2_IOPad*")
+                metal += db.Region(shapes)
+        free = (inside - hard - metal.merged().sized(int(0.42 / dbu))).merged()
+        tile = layout.create_cell(f"mangabey_fill_metal_{number}")
+        tile.shapes(layout.layer(number, 22)).insert(db.Box(250, 250, 1450, 1450))
+        top.fill_region(free, tile.cell_index(), db.Box(0, 0, pitch, pitch), None)
+        placed = sum(instance.cell_inst.size() for instance in top.each_inst()
+                     if instance.cell_index == tile.cell_index())
+        print(f"metal fill in gaps: {placed} squares on layer {number}")
 
 
 def density(layout, top, layers, area):
@@ -163,7 +210,9 @@ def main():
     run_klayout(["-r", os.path.join(scripts, "filler.py"), "-rd", f"output_file={metal}", "-rd", "no_activ", sealed],
                 os.path.join(arguments.scratch, "filler.log"))
 
-    layout, top = fill_front_end(metal, arguments.output, arguments.fill_margin, arguments.top)
+    layout, top = fill_front_end(metal, arguments.fill_margin, arguments.top, black_boxes)
+    fill_metal_gaps(layout, top, black_boxes)
+    layout.write(arguments.output)
     area = width * height
     for name, layers in (("Activ", [ACTIV, ACTIV_FILL]), ("GatPoly", [GATPOLY, GATPOLY_FILL])):
         print(f"{name} density {density(layout, top, layers, area):.1f}%")

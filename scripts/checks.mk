@@ -13,10 +13,10 @@ check-four-state:
 	@mkdir -p $(CHECKS)
 	scripts/four_state_sim.sh 2>&1 | tee $(CHECKS)/four_state.log
 
-# ROUTED_DB=build/flow/route/mangabey.odb measures the routed tree with extracted parasitics
-check-clock: $(BUILD)/cts/mangabey.odb
+# the routed tree of the signed-off stage, with extracted parasitics
+check-clock: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.odb
 	@mkdir -p $(CHECKS)
-	$(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(CHECKS)/clock.log
+	ROUTED_DB=$< $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(CHECKS)/clock.log
 
 # reads the IR check's files, so a full signoff run must come first
 check-current-density:
@@ -27,7 +27,7 @@ check-current-density:
 # routed wires alone. It must also fail once with the top layer lowered to Metal4.
 ROUTE_LAYERS := $(shell echo 'source flow/settings.tcl; puts $$route_signal_layers' | tclsh)
 
-check-routing-layers: $(BUILD)/final/mangabey.def
+check-routing-layers: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.def
 	@mkdir -p $(CHECKS)
 	@{ python3 scripts/check_routing_layers.py --def $< --layers $(ROUTE_LAYERS) 2>&1 && \
 	  if python3 scripts/check_routing_layers.py --def $< --layers Metal2-Metal4 > $(CHECKS)/routing_layers_bad.log 2>&1; \

@@ -2,10 +2,14 @@ include = "signoff/mangabey.limits.toml"
 design = "design.json"
 patience = 3
 
+# the routed stage to judge: final, or eco after a repair round on it
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth/mangabey.v"
-odb = "build/flow/final/mangabey.odb"
-gds = "build/flow/final/mangabey.gds"
+odb = "build/flow/$stage/mangabey.odb"
+gds = "build/flow/$stage/mangabey.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
