@@ -11,7 +11,7 @@ finish: $(BUILD)/final/mangabey.odb
 gds: $(BUILD)/final/mangabey.gds
 eco: $(BUILD)/eco/mangabey.odb
 eco-gds: $(BUILD)/eco/mangabey.gds
-views: $(VIEWS)/mangabey.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mangabey_$(corner).lib)
+views: $(VIEWS)/mangabey.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mangabey_$(corner).lib) $(VIEWS)/mangabey.gds
 
 $(BUILD)/cts/inputs.sha256: FORCE flow/cts.tcl flow/test_hold.tcl flow/settings.tcl $(BUILD)/place/mangabey.odb \
     $(FUNC_SDC) constraints/mangabey_shift.sdc
@@ -51,7 +51,11 @@ $(BUILD)/eco/mangabey.gds: $(BUILD)/eco/mangabey.def flow/gds.py flow/settings.t
 	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco,gds)
 
 # The abstract, netlist and constraints take one session, and each corner's model and parasitics one more.
-$(VIEWS)/inputs.sha256: FORCE flow/views.tcl flow/settings.tcl $(BUILD)/final/mangabey.odb $(FUNC_SDC)
+# The views come from the signed-off stage, with its GDS, and the sensor's views go with them.
+VIEWS_ODB := $(BUILD)/$(SIGNOFF_STAGE)/mangabey.odb
+export VIEWS_ODB
+
+$(VIEWS)/inputs.sha256: FORCE flow/views.tcl flow/settings.tcl $(VIEWS_ODB) $(FUNC_SDC)
 	$(call stamp,kit extract views)
 
 $(VIEWS)/mangabey.lef: $(VIEWS)/inputs.sha256
@@ -59,3 +63,8 @@ $(VIEWS)/mangabey.lef: $(VIEWS)/inputs.sha256
 
 $(VIEWS)/mangabey_%.lib: $(VIEWS)/inputs.sha256
 	$(call timed,VIEWS_CORNER=$* $(OPENROAD_BACKEND) flow/views.tcl,views_$*)
+
+$(VIEWS)/mangabey.gds: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
+	@mkdir -p $(@D)
+	cp $< $@
+	cp views/temp_sensor.lef views/temp_sensor_*.lib views/temp_sensor_model.sv $(@D)/

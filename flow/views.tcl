@@ -9,6 +9,9 @@ foreach {name value} [subst {
     set $name $value
   }
 }
+if {[info exists ::env(VIEWS_ODB)]} {
+  set views_odb $::env(VIEWS_ODB)
+}
 if {![info exists kit_libs_typ]} {
   set kit_libs_typ [list \
     $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

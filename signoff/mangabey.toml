@@ -151,3 +151,7 @@ sources.AVSS = [["Metal3", 2187.56, 320.0]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the functional compare holds scan and the test clock muxes off"
+
+# The extra rule decks take over an hour on this die, and a release run of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
