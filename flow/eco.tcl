@@ -5,6 +5,8 @@ foreach {name value} [subst {
   eco_spef_dir build/signoff/mangabey/parasitics
   eco_spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
   eco_threads 8
+  eco_out build/flow/eco
+  eco_scratch build/backend/eco
   eco_setup_margin 0.0
   eco_hold_margin 0.03
   eco_antenna_rounds 3
@@ -20,8 +22,8 @@ foreach {name value} [subst {
   }
 }
 
-set out build/flow/eco
-set scratch build/backend/eco
+set out $eco_out
+set scratch $eco_scratch
 file mkdir $out $scratch
 
 # design
@@ -84,6 +86,8 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
+set antennas_before [check_antennas]
+
 # edits
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -123,21 +127,27 @@ foreach inst $changed {
     }
   }
 }
-# A new session of the router reads the off-grid jogs at the SRAM pins back as non-orthogonal wires
-# (DRT-1010), so every net on an SRAM pin is routed again whenever the round routes at all.
+
+# A router session started from the database misreads the truncated ends (wire points with an extension) that
+# it left at off-grid macro and pad pins, and stops with DRT-1010. Nets with such an end are routed again
+# whenever the round routes at all.
 if {[dict size $touched] > 0} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $kit_sram} {
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
         dict set touched [$net getName] $net
+        break
       }
     }
   }
 }
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -165,13 +175,30 @@ if {[dict size $touched] > 0} {
 if {![design_is_routed]} {
   utl::error FLW 601 "design has unrouted nets after the ECO"
 }
+if {[dict size $touched] > 0} {
+  set markers 0
+  set report [open $out/drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "*violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+  if {$markers > 0} {
+    utl::error FLW 602 "$markers router markers after the ECO, see $out/drc.rpt"
+  }
+}
 
 filler_placement $finish_fill_cells
 check_placement
 global_connect
 write_db $out/mangabey.odb
 write_def $out/mangabey.def
-puts "antenna violations: [check_antennas]"
+set antennas [check_antennas]
+puts "antenna violations: $antennas, before the round $antennas_before"
+if {$antennas > $antennas_before} {
+  utl::error FLW 603 "the ECO added antenna violations"
+}
 
 # timing after the round
 read_corner_parasitics 0
