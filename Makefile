@@ -110,8 +110,8 @@ ci-floorplan: $(BUILD)/place/mangabey.odb
 clean:
 	rm -rf $(BUILD)
 
-# the routed stage that sign-off judges: eco, or final to judge the finished database without the ECO round
-SIGNOFF_STAGE ?= eco
+# the routed stage that sign-off judges: final, or eco for the database after a repair round (run eco-1)
+SIGNOFF_STAGE ?= final
 export SIGNOFF_STAGE
 
 # clock tree, routing and the later stages
