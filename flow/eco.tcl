@@ -7,8 +7,9 @@ foreach {name value} [subst {
   eco_threads 8
   eco_out build/flow/eco
   eco_scratch build/backend/eco
-  eco_setup_margin 0.0
+  eco_setup_margin 0.05
   eco_hold_margin 0.03
+  eco_hold_repair 0
   eco_antenna_rounds 3
   route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   route_diode sg13g2_antennanp
@@ -97,7 +98,11 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin
+# Both corners share this session, so the record outputs' hold relation mixes them in the forwarded clock's
+# latency and shows misses that sign-off, one corner at a time, does not see. Hold is repaired only on request.
+if {$eco_hold_repair} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Unchanged cells are locked around the legalizer, so only new and resized cells move.
 set changed {}

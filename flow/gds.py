@@ -139,7 +139,7 @@ def fill_front_end(input_path, margin, top_name, black_boxes):
 
 
 def fill_metal_gaps(layout, top, black_boxes):
-    """Squares of 1.2 um on a 1.7 um pitch in the gaps that the kit's metal fill cells leave on Metal2 to Metal5.
+    """Squares of 1.0 um on a 1.42 um pitch in the gaps that the kit's metal fill cells leave on Metal2 to Metal5.
 
     The kit's fill cells need wide gaps, so 800 um windows over the hub and the macro rows stayed under the 25%
     local minimum. A square keeps at least 0.42 um from any metal and from the next square, and stays out of the
@@ -155,7 +155,7 @@ def fill_metal_gaps(layout, top, black_boxes):
                 or name in black_boxes:
             hard.insert(instance.bbox())
     hard = hard.merged().sized(int(2.0 / dbu))
-    pitch = int(1.7 / dbu)
+    pitch = int(1.42 / dbu)
     for number in (10, 30, 50, 67):
         metal = db.Region()
         for datatype in (0, 2, 22):
@@ -167,8 +167,14 @@ def fill_metal_gaps(layout, top, black_boxes):
                 metal += db.Region(shapes)
         free = (inside - hard - metal.merged().sized(int(0.42 / dbu))).merged()
         tile = layout.create_cell(f"mangabey_fill_metal_{number}")
-        tile.shapes(layout.layer(number, 22)).insert(db.Box(250, 250, 1450, 1450))
-        top.fill_region(free, tile.cell_index(), db.Box(0, 0, pitch, pitch), None)
+        tile.shapes(layout.layer(number, 22)).insert(db.Box(210, 210, 1210, 1210))
+
+        # a second pass, aligned afresh in what the first one left, takes the narrower gaps
+        for fill_pass in range(2):
+            remaining = db.Region()
+            top.fill_region(free, tile.cell_index(), db.Box(0, 0, pitch, pitch), None, remaining, db.Vector(0, 0),
+                            None, db.Box())
+            free = remaining
         placed = sum(instance.cell_inst.size() for instance in top.each_inst()
                      if instance.cell_index == tile.cell_index())
         print(f"metal fill in gaps: {placed} squares on layer {number}")
@@ -199,7 +205,9 @@ def main():
     merged = os.path.join(arguments.scratch, "merged.gds")
     sealed = os.path.join(arguments.scratch, "sealed.gds")
     metal = os.path.join(arguments.scratch, "metal_fill.gds")
-    merge(arguments.def_path, settings_list("kit_lefs"), extra_gds, black_boxes, arguments.top, merged)
+    # a black box keeps its abstract, so that the fill sees its pins
+    black_box_lefs = ["views/temp_sensor.lef"] if black_boxes else []
+    merge(arguments.def_path, settings_list("kit_lefs") + black_box_lefs, extra_gds, black_boxes, arguments.top, merged)
 
     # seal ring on the die edge, then the kit's metal fill, which works only inside a seal ring
     width, height = die_size(arguments.def_path)

@@ -28,3 +28,5 @@ The first attempt stopped in detailed routing with DRT-1010 (non-orthogonal wire
      - stopped after 54 minutes, 1,619 markers after iteration 0 of that reroute
 
 Setup repair in the round reached -0.50 ns before routing. The session holds both corners, so its hold repair spent 69 buffers on the record outputs, whose hold relation mixes the corners in the forwarded clock's latency; sign-off, one corner at a time, does not see those misses. No round ran to the end, so there is no timing after a round. About 6 minutes of each detailed route is pin access, and each antenna round repeats the whole call, so a round takes 45 minutes or more. The stage is therefore not part of this sign-off run, which judges the finished database (``SIGNOFF_STAGE=final``).
+
+A second round (``eco-2``) on the routed database of ``route-2`` repaired design rules and setup in the session (73 buffers and 7 resized cells for 34 slew, 38 fanout and 46 capacitance violations, then 23 cells resized and pins swapped, setup +0.059 ns at the slow corner on the session's own extraction), with hold repair off. It marked 103 cells new or resized and 3,042 nets to route again, the truncated ends included. The first iteration of detailed routing then ended with 521,352 markers, mostly shorts on Metal3 and Metal4 and Metal2 minimum area, so the router did not keep the unchanged wires in place. The round was stopped there, after 20 minutes, and the sign-off run judges the finished database.

@@ -20,6 +20,11 @@ lef = "views/temp_sensor.lef"
 lib = { slow = "views/temp_sensor_slow_1p08V_125C.lib", typical = "views/temp_sensor_typ_1p20V_25C.lib", fast = "views/temp_sensor_fast_1p32V_m40C.lib" }
 model = ["views/temp_sensor_model.sv"]
 
+# The kit's model of the analog pad joins pad and padres both ways. With padres open and pad on AVDD or AVSS the
+# flattened netlist holds "assign n = n", which Verilator rejects as circular, so simulation takes a stand-in.
+[sim]
+models = ["views/io_pad_analog_model.sv"]
+
 # pad cells, at the core supply of each corner and 3.3 V I/O
 [[corner]]
 name = "slow_1p08V_125C"
