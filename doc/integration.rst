@@ -6,7 +6,7 @@ Mangabey-POS is delivered as one flat chip level, ``mangabey``, with its pad rin
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views under ``build/views/`` from the final database: GDS with seal ring and fill, a LEF abstract, Liberty for the slow, typical and fast corners (each written in its own session), the final netlist, SPEF for each corner and the SDC of each mode. The sensor's views (``views/temp_sensor.lef``, three Liberty files and the behavioral model ``views/temp_sensor_model.sv``) go with them. They were written from the sensor's datasheet figures, not extracted from its layout.
+``make views`` writes the hand-off views under ``build/views/`` from the final database: GDS with seal ring and fill, a LEF abstract, Liberty for the slow, typical and fast corners (each written in its own session), the final netlist, SPEF for each corner and the SDC of each mode. The sensor's views (``views/temp_sensor.lef``, three Liberty files and the behavioral model ``views/temp_sensor_model.sv``) go with them. They were written from the sensor's datasheet figures, not extracted from its layout. Gate-level simulation of the final netlist takes ``views/io_pad_analog_model.sv`` in place of the kit's model of ``sg13g2_IOPadAnalog``, which joins its two pad pins both ways and so forms a loop once one of them is on the AVDD or AVSS net. The stand-in has no function, as the pad carries only the sensor supply.
 
 .. list-table::
    :header-rows: 1

@@ -2,29 +2,31 @@
 
 Mangabey-POS is a 16-channel gamma-camera event positioner on IHP SG13G2. It receives each event's 16 SiPM channel integrals on a source-synchronous byte bus, seeds the position at the centroid, refines it by maximum-likelihood Newton steps against per-channel response tables held in eight 512x64 SRAMs, and sends a 64-bit record (x, y, energy, tag, flags) on a forwarded-clock output bus. The core runs at 117.5 MHz and completes one event every 128 cycles (0.92 M events/s). A register ring on its own 10 MHz clock loads the tables, sets the step count and runs the on-chip temperature sensor, which is a black box with its own supply pads. The chip is one flat level, `mangabey`, with 48 pads.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The specification is in `doc/`: the interface (`doc/interface.rst`), the plan with the arithmetic, schedule, clocking, floorplan and budgets (`doc/plan.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`.
+The specification is in `doc/`: the interface (`doc/interface.rst`), the plan with the arithmetic, schedule, clocking, floorplan and budgets (`doc/plan.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, listed in `runs/index.rst`.
 
-**The design is not signed off.** The figures below come from commit `b661110` (RTL and flow) and the runs named beside them; runs on earlier netlists are marked. Run records are listed in `runs/index.rst`.
+**The design is not signed off.** The whole sign-off has run once on the routed chip (`signoff-1`, SIGNOFF_RESULT). The figures below come from commit FIGURE_COMMIT and the runs named beside them. The RTL is frozen at commit `7ffb5da`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload` |
-| cells | about 32,000 | 43,294 after synthesis, 3 contexts | `place-4` |
-| starting utilization | 52% | 51.6% (side rounded up to the row and site grid) | `place-4` |
-| setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -1.532 ns (TNS -49.5 ns) | `place-4` |
-| setup and hold, slow and fast, routed | slack at least 0 | not measured on the current RTL; -3.15 ns setup on global routes of an earlier netlist | `route-1` (earlier netlist) |
-| routing | no overflow, no violation | 0 overflow, 0 detailed-route violations | `route-1` (earlier netlist) |
-| clock insertion from the `clk` pad | at most 3.5 ns | 2.78 ns over rising-edge sinks; 3.67 ns at the falling-edge divider (slow) | `cts-2` |
-| clock skew | at most 0.6 ns | 0.21 ns over rising-edge sinks (slow); 1.11 ns with the divider counted | `cts-2` |
-| setup after the clock tree, slow corner | slack at least 0 | -0.78 ns | `cts-2` |
-| static IR drop | at most 3% per rail | not measured | |
-| DRC, LVS, seal ring and fill | clean | not run | |
-| mutants caught | 85% of 30, 70% of 20 in control | 90.0%, 95.0% | CI `ci-function` at `7625c4d` |
-| RTL coverage | 90% of lines and branches | 100%, 100% | CI `ci-function` at `7625c4d` |
+| cells | about 32,000 | 45,472 after synthesis, 3 contexts | `place-6` |
+| starting utilization | 52% | 52.2% | `place-6` |
+| setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.226 ns on clk paths; -0.734 ns at the record outputs, whose forwarded clock is ideal before the tree | `place-6` |
+| setup, routed and extracted, every mode and corner | slack at least 0 | SETUP_FIGURE | `signoff-1` |
+| hold, routed and extracted, every mode and corner | slack at least 0 | HOLD_FIGURE | `signoff-1` |
+| slew, capacitance and fanout | Liberty's limits | ELECTRICAL_FIGURE | `signoff-1` |
+| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers; no open or short | `route-2`, `signoff-1` |
+| clock insertion from the `clk` pad | at most 3.5 ns | CLOCK_INSERTION | CLOCK_RUN |
+| clock skew | at most 0.6 ns | CLOCK_SKEW | CLOCK_RUN |
+| static IR drop | at most 3% per rail | IR_FIGURE | `signoff-1` |
+| power, sustained workload | | POWER_FIGURE | `signoff-1` |
+| DRC, LVS, seal ring and fill | clean | DECKS_FIGURE | `signoff-1` |
+| mutants caught | 85% of 30, 70% of 20 in control | 90.0%, 95.0% | CI `ci-function` at `634e78f` |
+| RTL coverage | 90% of lines and branches | 100%, 100% | CI `ci-function` at `634e78f` |
 
 ## Test command
 
@@ -42,7 +44,17 @@ make ci
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
 
-`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`: scan shift simulation, four-state simulation, clock insertion and skew, DC current density). It takes hours and runs outside CI.
+At `634e78f` a clean clone passed all five steps in 16 minutes.
+
+`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It takes about three hours on 15 cores and runs outside CI. `make views` writes the hand-off views.
+
+| own check | what it judges | seen to fail on |
+|---|---|---|
+| `check-scan` | shift through all four chains, bit-exact, and one capture with no unknown bit outside the SRAM read registers | one flop's D input left open (`SCAN_PLANT=1`) |
+| `check-four-state` | no control output unknown after reset, idle and active | a planted fault, when the script was written (`4925bf6`) |
+| `check-clock` | clock insertion from the pad and skew, every corner, registers and SRAM clock pins | a planted fault, when the script was written (`4925bf6`) |
+| `check-current-density` | DC current density of every supply segment against the technology LEF | a planted fault, when the script was written (`4925bf6`) |
+| `check-routing-layers` | every routed signal and clock wire on Metal2 to Metal5 | the same DEF against Metal2 to Metal4 |
 
 ## Tools
 
@@ -52,7 +64,7 @@ make ci
 | Yosys with `read_slang` | synthesis |
 | OpenROAD | floorplan to routing |
 | Verilator, Icarus Verilog | testbench, unit benches, gate-level and four-state simulation |
-| KLayout with its Python module (`$PYTHON_EXE`) | pictures, GDS, fill |
+| KLayout with its Python module (`$PYTHON_EXE`) | pictures, GDS, seal ring and fill |
 | Python 3 with pytest, make, jq, Tcl | model, generator, scripts |
 | IHP SG13G2 kit in `$PDK_ROOT`, its flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2` | cells, pads, SRAMs, technology |
 
@@ -62,15 +74,12 @@ make ci
 
 Closed:
 
-- RTL of every unit, bit-exact with the Python reference model (`model/`), which also writes the test cases.
+- RTL of every unit, bit-exact with the Python reference model (`model/`), which also writes the test cases. RTL freeze at `7ffb5da`: a later RTL change needs a reason from a report, a review or a failing test.
 - Self-checking top-level testbench of ten runs, all passing, with mutants and coverage above their bars.
-- Constraints for the modes `func`, `shift` and `capture`; the early sign-off run passes its constraint checks.
-- Flow through global placement in CI, with scan chains stitched by location and the floorplan check.
+- Constraints for the modes `func`, `shift` and `capture`.
+- Flow from synthesis to GDS: scan chains stitched by location, the designed clock trunk and H-tree with shift-mode hold repair, routing on Metal2 to Metal5 with antenna repair, fill cells, seal ring and fill in the GDS.
+- Placed timing of the core clock meets its target (`place-6`).
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
 
-- Placed setup timing misses its target by 1.1 ns in the interpolator's 16 x 16 products (`place-4`).
-- No routed database of the current RTL exists: the first routing (`route-1`, earlier netlist) ended with no overflow and no violation but stopped before writing its database. Routed timing, IR drop, DRC, LVS, the GDS with seal ring and fill, and the full sign-off run have not been done.
-- The sensor supplies enter the sensor keep-out below TopMetal2 (floorplan check, listed).
-- The scan capture simulation leaves X in the unloaded chains (`make check-scan`).
-- Every open item stands in `signoff/pending` with its figure.
+OPEN_LIST
