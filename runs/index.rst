@@ -132,7 +132,39 @@ One row for each run that decided something. Timing is at the slow corner with t
      -
      -
      - 45,472 / 650,272
+   * - ``route-2``
+     - ``592b6b0``
+     - routing, extraction and finishing
+     - -0.92 (slow, extracted)
+     - -31.1
+     - +0.04 (fast, registers and macros); -4.68 (output ports, both corners in one session)
+     - 0
+     - 0 router markers
+     - 45,472 / 650,272
+   * - ``eco-1``
+     - earlier routed database
+     - repair round, stopped
+     - -1.21 before; none after
+     -
+     -
+     -
+     -
+     -
+   * - ``eco-2``
+     - ``634e78f`` on ``route-2``
+     - repair round, stopped in detailed routing
+     - +0.059 (session estimate before routing)
+     -
+     -
+     -
+     - 521,352 markers after iteration 0
+     -
 
-The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``7625c4d`` lines and branches are 100% covered and 90.0% of mutants are caught (95.0% in control logic). Three mutants survive: a lost reset on the interpolator's bank_word register, which no output shows because the register is loaded before use; a redundant seed-start condition in the solver; and a waiting flag in the context store that the fixed slot rotation hides. No stimulus from the specification was found for them.
+The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``634e78f`` lines and branches are 100% covered and 90.0% of mutants are caught (95.0% in control logic). At ``634e78f`` three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
 
-Detailed routing has been run once, on an earlier netlist (``route-1``); no routed database of the current RTL exists, so no KLayout DRC count, IR drop or routed timing from extracted parasitics exists yet.
+The routed database of the current RTL is that of ``route-2``; the whole sign-off ran on it as ``signoff-1`` (``runs/signoff-1.rst``, figures in ``runs/signoff.csv``).
+
+RTL freeze
+----------
+
+The RTL is frozen at ``7ffb5da``, the commit of ``place-5``. Every later commit changes the flow, constraints, tests, documents or run records only. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. The sign-off run ``signoff-1`` lists two findings that may call for one: the registers of the context store's count arrays, whose names synthesis does not keep (``rtl`` check), and the weak cells on long nets in the step scheduler, which an electrical repair on the routed database may cure without one.

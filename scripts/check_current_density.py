@@ -44,6 +44,14 @@ foreach net [$block getNets] {{
       puts $out "via $name $cut_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $cuts"
     }}
   }}
+  # pads whose pins sit on a supply net
+  foreach iterm [$net getITerms] {{
+    set inst [$iterm getInst]
+    if {{[string match sg13g2_IOPad* [[$inst getMaster] getName]]}} {{
+      set outline [$inst getBBox]
+      puts $out "pad $name [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]"
+    }}
+  }}
   # the IR check turns block pins into plain wires
   foreach port [$net getBTerms] {{
     foreach pin [$port getBPins] {{
@@ -90,6 +98,7 @@ def read_limits(lef):
 def read_shapes(table):
     wires = defaultdict(list)
     vias = defaultdict(list)
+    pads = defaultdict(list)
     units = None
     with open(table) as stream:
         for line in stream:
@@ -100,9 +109,11 @@ def read_shapes(table):
                 wires[(words[1], words[2])].append(tuple(int(value) for value in words[3:7]))
             elif words[0] == "via":
                 vias[(words[1], words[2])].append((tuple(int(value) for value in words[3:7]), int(words[7])))
+            elif words[0] == "pad":
+                pads[words[1]].append(tuple(int(value) for value in words[2:6]))
     if not units:
         fail(f"{table} has no database units")
-    return wires, vias, units
+    return wires, vias, pads, units
 
 
 class Index:
@@ -143,7 +154,14 @@ def main():
     if not odb:
         try:
             with open(arguments.config, "rb") as stream:
-                odb = tomllib.load(stream)["files"]["odb"]
+                config = tomllib.load(stream)
+            odb = config["files"]["odb"]
+            # entries of [vars], as the sign-off run was given them (SIGNOFF_STAGE) or by default
+            values = dict(config.get("vars", {}))
+            if "SIGNOFF_STAGE" in os.environ:
+                values["stage"] = os.environ["SIGNOFF_STAGE"]
+            for name, value in values.items():
+                odb = odb.replace(f"${name}", str(value))
         except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
             fail(f"the database is not named in {arguments.config} ({error})")
     for path in (odb, arguments.lef):
@@ -168,7 +186,7 @@ def main():
     (work / "shapes.log").write_text(run.stdout + run.stderr)
     if run.returncode != 0 or not shapes.is_file():
         fail(f"the shapes of {odb} could not be read, see {work}/shapes.log")
-    wires, vias, units = read_shapes(shapes)
+    wires, vias, pads, units = read_shapes(shapes)
     step = int(20 * units)
     wire_index = {key: Index([(box,) for box in boxes], step) for key, boxes in wires.items()}
     via_index = {key: Index([(box, cuts, number) for number, (box, cuts) in enumerate(items)], step)
@@ -178,6 +196,7 @@ def main():
     unmatched = []
     segments = 0
     pin_links = 0
+    pad_links = 0
     for table in tables:
         net = table.name[: -len(".current.csv")]
         via_current = defaultdict(float)
@@ -192,6 +211,10 @@ def main():
                 point0 = tuple(round(float(value) * units) for value in row[1:3])
                 point1 = tuple(round(float(value) * units) for value in row[4:6])
                 current = abs(float(row[6]))
+                if any(inside(point, box) for point in (point0, point1) for box in pads.get(net, [])):
+                    # a pad's own pin, whose current the sign-off run leaves out too
+                    pad_links += 1
+                    continue
                 if layer0 == layer1 and point0[0] != point1[0] and point0[1] != point1[1]:
                     # a slanted segment joins a rail to a cell's own supply pin, which is not part of the grid
                     pin_links += 1
@@ -251,6 +274,8 @@ def main():
         print(f"over: {net} {layer} at {where}: {current * 1e3:.4g} mA, limit {allowed * 1e3:.4g} mA ({shape})")
     if pin_links:
         print(f"note: {pin_links} segments inside or into cells' own supply pins are left out")
+    if pad_links:
+        print(f"note: {pad_links} segments and vias that end inside a pad on its supply net are left out")
     for item in unmatched[:5]:
         print(f"unmatched: {item}")
 
