@@ -89,6 +89,19 @@ def merge(def_path, lefs, extra_gds, black_boxes, top_name, output):
     merged.write(output)
 
 
+def black_box_areas(top, black_boxes, dbu):
+    """Placed outlines of the black boxes, from their LEF sizes, because their cells stream empty."""
+    areas = []
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name not in black_boxes:
+            continue
+        with open(f"views/{name}.lef") as handle:
+            width, height = (float(value) for value in re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read()).groups())
+        areas.append(db.Box(0, 0, int(width / dbu), int(height / dbu)).transformed(instance.cplx_trans))
+    return areas
+
+
 def fill_front_end(input_path, margin, top_name, black_boxes):
     layout = db.Layout()
     layout.read(input_path)
@@ -103,10 +116,8 @@ def fill_front_end(input_path, margin, top_name, black_boxes):
     # The kit's metal fill does not see the pins of a black box streamed as its abstract, so fill cells that come
     # within 5 um of one are taken out.
     doomed = []
-    for box_instance in top.each_inst():
-        if box_instance.cell.name not in black_boxes:
-            continue
-        area = box_instance.bbox().enlarged(int(5.0 / dbu), int(5.0 / dbu))
+    for outline in black_box_areas(top, black_boxes, dbu):
+        area = outline.enlarged(int(5.0 / dbu), int(5.0 / dbu))
         doomed += [instance for instance in top.each_overlapping_inst(area) if instance.cell.name.endswith("_FILL_CELL")]
     removed = len(doomed)
     for instance in doomed:
@@ -121,6 +132,8 @@ def fill_front_end(input_path, margin, top_name, black_boxes):
         if name == "sealring" or name.startswith("VIA") or name.endswith("_FILL_CELL"):
             continue
         blocked.insert(instance.bbox())
+    for outline in black_box_areas(top, black_boxes, dbu):
+        blocked.insert(outline)
     blocked.merge()
     free = (inside.sized(int(-2.0 / dbu)) - blocked.sized(int(margin / dbu))).merged()
 
@@ -151,9 +164,10 @@ def fill_metal_gaps(layout, top, black_boxes):
     hard = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
-        if name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")) \
-                or name in black_boxes:
+        if name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
             hard.insert(instance.bbox())
+    for outline in black_box_areas(top, black_boxes, dbu):
+        hard.insert(outline)
     hard = hard.merged().sized(int(2.0 / dbu))
     pitch = int(1.42 / dbu)
     for number in (10, 30, 50, 67):
