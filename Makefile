@@ -123,5 +123,5 @@ export SIGNOFF_STAGE
 # the whole sign-off: rebuild to GDS, run the command, then the own scripts, which read its output
 .PHONY: signoff
 signoff: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
-	signoff run signoff/mangabey.toml -D stage=$(SIGNOFF_STAGE) -j 12 --record --out build/signoff/mangabey; \
-	  status=$$?; $${MAKE:-make} --no-print-directory -k checks || status=1; exit $$status
+	status=0; signoff run signoff/mangabey.toml -D stage=$(SIGNOFF_STAGE) -j 12 --record --out build/signoff/mangabey \
+	  || status=$$?; $${MAKE:-make} --no-print-directory -k checks || status=1; exit $$status

@@ -152,7 +152,7 @@ def fill_front_end(input_path, margin, top_name, black_boxes):
 
 
 def fill_metal_gaps(layout, top, black_boxes):
-    """Squares of 1.0 um on a 1.42 um pitch in the gaps that the kit's metal fill cells leave on Metal2 to Metal5.
+    """Squares of 2 um and 1 um in the gaps that the kit's metal fill cells leave on Metal1 to Metal5.
 
     The kit's fill cells need wide gaps, so 800 um windows over the hub and the macro rows stayed under the 25%
     local minimum. A square keeps at least 0.42 um from any metal and from the next square, and stays out of the
@@ -170,7 +170,8 @@ def fill_metal_gaps(layout, top, black_boxes):
         hard.insert(outline)
     hard = hard.merged().sized(int(2.0 / dbu))
     pitch = int(1.42 / dbu)
-    for number in (10, 30, 50, 67):
+    big_pitch = int(2.42 / dbu)
+    for number in (8, 10, 30, 50, 67):
         metal = db.Region()
         for datatype in (0, 2, 22):
             index = layout.find_layer(number, datatype)
@@ -180,17 +181,19 @@ def fill_metal_gaps(layout, top, black_boxes):
                 shapes.unselect_cells("sg13g2_IOPad*")
                 metal += db.Region(shapes)
         free = (inside - hard - metal.merged().sized(int(0.42 / dbu))).merged()
-        tile = layout.create_cell(f"mangabey_fill_metal_{number}")
-        tile.shapes(layout.layer(number, 22)).insert(db.Box(210, 210, 1210, 1210))
-
-        # a second pass, aligned afresh in what the first one left, takes the narrower gaps
-        for fill_pass in range(2):
+        # 2 um squares first where the gaps are wide, then two passes of 1 um squares, each aligned afresh in
+        # what the pass before left
+        big = layout.create_cell(f"mangabey_fill_metal_{number}_big")
+        big.shapes(layout.layer(number, 22)).insert(db.Box(210, 210, 2210, 2210))
+        small = layout.create_cell(f"mangabey_fill_metal_{number}")
+        small.shapes(layout.layer(number, 22)).insert(db.Box(210, 210, 1210, 1210))
+        for tile, step in ((big, big_pitch), (small, pitch), (small, pitch)):
             remaining = db.Region()
-            top.fill_region(free, tile.cell_index(), db.Box(0, 0, pitch, pitch), None, remaining, db.Vector(0, 0),
+            top.fill_region(free, tile.cell_index(), db.Box(0, 0, step, step), None, remaining, db.Vector(0, 0),
                             None, db.Box())
             free = remaining
         placed = sum(instance.cell_inst.size() for instance in top.each_inst()
-                     if instance.cell_index == tile.cell_index())
+                     if instance.cell_index in (big.cell_index(), small.cell_index()))
         print(f"metal fill in gaps: {placed} squares on layer {number}")
 
 

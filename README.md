@@ -6,7 +6,7 @@ Mangabey-POS is a 16-channel gamma-camera event positioner on IHP SG13G2. It rec
 
 The specification is in `doc/`: the interface (`doc/interface.rst`), the plan with the arithmetic, schedule, clocking, floorplan and budgets (`doc/plan.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, listed in `runs/index.rst`.
 
-**The design is not signed off.** The whole sign-off has run once on the routed chip (`signoff-1`, SIGNOFF_RESULT). The figures below come from commit FIGURE_COMMIT and the runs named beside them. The RTL is frozen at commit `7ffb5da`.
+**The design is not signed off.** The whole sign-off has run once on the routed chip (`signoff-1`, SIGNOFF FAIL on rtl, routing, drc, slack and electrical; each miss now stands in `signoff/pending`). The figures below come from commit `ea8ac12` (design of run `route-2`) and the runs named beside them. The RTL is frozen at commit `7ffb5da`.
 
 ## Targets
 
@@ -16,15 +16,15 @@ The specification is in `doc/`: the interface (`doc/interface.rst`), the plan wi
 | cells | about 32,000 | 45,472 after synthesis, 3 contexts | `place-6` |
 | starting utilization | 52% | 52.2% | `place-6` |
 | setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.226 ns on clk paths; -0.734 ns at the record outputs, whose forwarded clock is ideal before the tree | `place-6` |
-| setup, routed and extracted, every mode and corner | slack at least 0 | SETUP_FIGURE | `signoff-1` |
-| hold, routed and extracted, every mode and corner | slack at least 0 | HOLD_FIGURE | `signoff-1` |
-| slew, capacitance and fanout | Liberty's limits | ELECTRICAL_FIGURE | `signoff-1` |
+| setup, routed and extracted, every mode and corner | slack at least 0 | -0.92 ns in `func` at the slow corner (58 of 12,815 endpoints, TNS -31.1 ns); -0.80 ns at the `evt_out_clk` port in `shift` and `capture` at the slow corner; every other mode and corner met | `signoff-1` |
+| hold, routed and extracted, every mode and corner | slack at least 0 | -0.41 ns at the record outputs in `func` at the slow corner (9 of 12 ports); every register and macro pin met at every corner | `signoff-1` |
+| slew, capacitance and fanout | Liberty's limits | at the slow corner 118 pins over the slew limit (worst 4.31 ns against 2.51 ns) and 51 over the capacitance limit (worst 507 fF against 300 fF); one clock buffer over the fanout limit (16 against 8) | `signoff-1` |
 | routing | no overflow, no violation | 0 overflow, 0 detailed-route markers; no open or short | `route-2`, `signoff-1` |
-| clock insertion from the `clk` pad | at most 3.5 ns | CLOCK_INSERTION | CLOCK_RUN |
-| clock skew | at most 0.6 ns | CLOCK_SKEW | CLOCK_RUN |
-| static IR drop | at most 3% per rail | IR_FIGURE | `signoff-1` |
-| power, sustained workload | | POWER_FIGURE | `signoff-1` |
-| DRC, LVS, seal ring and fill | clean | DECKS_FIGURE | `signoff-1` |
+| clock insertion from the `clk` pad | at most 3.5 ns | 1.84 ns over rising-edge sinks; 2.78 ns at the falling-edge divider (slow, routed and extracted) | `make check-clock` on `route-2` |
+| clock skew | at most 0.6 ns | 0.20 ns over rising-edge sinks (slow); 1.14 ns with the falling-edge divider counted | `make check-clock` on `route-2` |
+| static IR drop | at most 3% per rail | 0.29% on VDD, 0.26% on VSS, under 0.01% on AVDD and AVSS | `signoff-1` |
+| power, sustained workload | | 63.68 mW (typical corner) | `signoff-1` |
+| DRC, LVS, seal ring and fill | clean | LVS clean (26 of 26); DRC clean but two 800 um density windows at 24.48% (Metal1) and 24.67% (Metal2) against 25%; extra rule decks not run | `signoff-1` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90.0%, 95.0% | CI `ci-function` at `634e78f` |
 | RTL coverage | 90% of lines and branches | 100%, 100% | CI `ci-function` at `634e78f` |
 
@@ -46,7 +46,7 @@ make ci
 
 At `634e78f` a clean clone passed all five steps in 16 minutes.
 
-`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It takes about three hours on 15 cores and runs outside CI. `make views` writes the hand-off views.
+`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It takes about two and a half hours on 15 cores and runs outside CI. `make views` writes the hand-off views.
 
 | own check | what it judges | seen to fail on |
 |---|---|---|
@@ -82,4 +82,12 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-OPEN_LIST
+- Routed setup misses by 0.92 ns at the slow corner (58 endpoints), and 118 pins break the slew limit and 51 the capacitance limit: weak cells on nets that detailed routing made longer than estimated. The ECO stage that would repair them on the routed database did not finish a round (`eco-1`): the router, started from the database, either stops on the truncated wire ends at off-grid pins or, once those nets are routed again, leaves hundreds of thousands of markers.
+- The record outputs miss hold by 0.41 ns at the slow corner, and in the test modes the `evt_out_clk` port misses its tester setup by 0.80 ns (`signoff-1`).
+- Clock skew with the falling-edge divider counted is 1.14 ns at the slow corner; the rising-edge sinks alone have 0.20 ns (`make check-clock`).
+- Two 800 um density windows are just under 25% (Metal1, Metal2). A denser gap fill is in `flow/gds.py` after `ea8ac12`; its DRC run is recorded in `runs/index.rst`.
+- The `rtl` check cannot pair the context store's count registers, whose words synthesis names as one vector; `equiv` and the gate-level bench pass.
+- The `routing` check counts the bond pads on TopMetal2 as signal routing (a `tool:` row); `make check-routing-layers` stands in and passes.
+- The current density check judges every matched segment (worst 20.8% of the limit) but fails on 958 segments that match no database shape.
+- The synthesized size, 45,472 cells, is above the planned 32,000, and the locked size limit of 64,000 misstates the plan (row `spec:cells`).
+- The scan capture check counts unknown bits only; it has no expected capture values (no ATPG patterns), and the 512 flops fed by SRAM read data are not judged after capture.
