@@ -159,10 +159,39 @@ One row for each run that decided something. Timing is at the slow corner with t
      -
      - 521,352 markers after iteration 0
      -
+   * - ``signoff-1``
+     - ``ea8ac12``
+     - whole sign-off on ``route-2``
+     - -0.92 (func, slow)
+     - -31.1
+     - -0.41 (record outputs, func, slow)
+     - 0
+     - 2 density windows; LVS clean
+     - 45,502 / 867,711 (final)
 
 The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``634e78f`` lines and branches are 100% covered and 90.0% of mutants are caught (95.0% in control logic). At ``634e78f`` three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
 
-The routed database of the current RTL is that of ``route-2``; the whole sign-off ran on it as ``signoff-1`` (``runs/signoff-1.rst``, figures in ``runs/signoff.csv``).
+The routed database of the current RTL is that of ``route-2``; the whole sign-off ran on it as ``signoff-1`` (``runs/signoff-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``).
+
+The project's own checks on that database (``make -k -j 4 checks``, after ``signoff-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-scan``
+     - pass: four chains of 1,522 to 1,523 shifts bit-exact, 3,048 of 6,091 unloaded bits changed by the capture edge, none unknown (534 s)
+   * - ``check-four-state``
+     - pass, idle and active, no control output unknown
+   * - ``check-clock`` (routed, extracted)
+     - fail on skew alone: insertion at most 2.78 ns (slow, at the falling-edge divider); rising-edge sinks 1.84 ns and 0.20 ns at the slow corner; 1.14 ns of skew with the divider counted
+   * - ``check-current-density``
+     - fail: 958 of 709,101 segments match no shape of the database; every matched wire and via is under 21% of its DC limit
+   * - ``check-routing-layers``
+     - pass on Metal2 to Metal5, and fails as it must with the top layer lowered to Metal4 (1,627 nets)
+   * - floorplan and scan check (CI)
+     - pass: 52.2% starting utilization, only the sensor supplies in the keep-out, on TopMetal2, four chains of 1,523 flops with the divider first in chain 2
 
 RTL freeze
 ----------
