@@ -197,3 +197,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at ``7ffb5da``, the commit of ``place-5``. Every later commit changes the flow, constraints, tests, documents or run records only. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. The sign-off run ``signoff-1`` lists two findings that may call for one: the registers of the context store's count arrays, whose names synthesis does not keep (``rtl`` check), and the weak cells on long nets in the step scheduler, which an electrical repair on the routed database may cure without one.
+
+Hand-off views
+--------------
+
+``make views SIGNOFF_STAGE=final`` on the database of ``signoff-1`` wrote the GDS, the LEF abstract, the final netlist, the func SDC and the constraints of every mode, and a Liberty model and SPEF for each of the slow, typical and fast corners, each corner in its own session (74 to 81 s each), with the sensor's views beside them under ``build/views/``. The models were read back only by the session that wrote them; no block above uses them yet.
