@@ -168,10 +168,23 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 0
      - 2 density windows; LVS clean
      - 45,502 / 867,711 (final)
+   * - ``drc-2``
+     - ``cb3c6e1`` on ``route-2``
+     - GDS with the denser gap fill, ``signoff --only drc``
+     -
+     -
+     -
+     -
+     - 1 density window (Metal2 24.68%)
+     -
 
 The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``634e78f`` lines and branches are 100% covered and 90.0% of mutants are caught (95.0% in control logic). At ``634e78f`` three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
 
 The routed database of the current RTL is that of ``route-2``; the whole sign-off ran on it as ``signoff-1`` (``runs/signoff-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``).
+
+``drc-2`` streamed the same database again with the gap fill of ``cb3c6e1`` (2 um squares first, and Metal1 too) and ran the decks alone (1,830 s): front end, back end and wells clean, the Metal1 window of ``signoff-1`` above 25%, and the Metal2 window over the hub at 24.68%::
+
+    fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1200.00) in mangabey
 
 The project's own checks on that database (``make -k -j 4 checks``, after ``signoff-1``):
 

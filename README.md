@@ -24,7 +24,7 @@ The specification is in `doc/`: the interface (`doc/interface.rst`), the plan wi
 | clock skew | at most 0.6 ns | 0.20 ns over rising-edge sinks (slow); 1.14 ns with the falling-edge divider counted | `make check-clock` on `route-2` |
 | static IR drop | at most 3% per rail | 0.29% on VDD, 0.26% on VSS, under 0.01% on AVDD and AVSS | `signoff-1` |
 | power, sustained workload | | 63.68 mW (typical corner) | `signoff-1` |
-| DRC, LVS, seal ring and fill | clean | LVS clean (26 of 26); DRC clean but two 800 um density windows at 24.48% (Metal1) and 24.67% (Metal2) against 25%; extra rule decks not run | `signoff-1` |
+| DRC, LVS, seal ring and fill | clean | LVS clean (26 of 26); DRC clean but one 800 um Metal2 density window at 24.68% against 25%; extra rule decks not run | `signoff-1`, `drc-2` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90.0%, 95.0% | CI `ci-function` at `634e78f` |
 | RTL coverage | 90% of lines and branches | 100%, 100% | CI `ci-function` at `634e78f` |
 
@@ -85,7 +85,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Routed setup misses by 0.92 ns at the slow corner (58 endpoints), and 118 pins break the slew limit and 51 the capacitance limit: weak cells on nets that detailed routing made longer than estimated. The ECO stage that would repair them on the routed database did not finish a round (`eco-1`): the router, started from the database, either stops on the truncated wire ends at off-grid pins or, once those nets are routed again, leaves hundreds of thousands of markers.
 - The record outputs miss hold by 0.41 ns at the slow corner, and in the test modes the `evt_out_clk` port misses its tester setup by 0.80 ns (`signoff-1`).
 - Clock skew with the falling-edge divider counted is 1.14 ns at the slow corner; the rising-edge sinks alone have 0.20 ns (`make check-clock`).
-- Two 800 um density windows are just under 25% (Metal1, Metal2). A denser gap fill is in `flow/gds.py` after `ea8ac12`; its DRC run is recorded in `runs/index.rst`.
+- One 800 um Metal2 density window is at 24.68% against 25% (`drc-2`, with the denser gap fill of `cb3c6e1` that brought the Metal1 window of `signoff-1` above the limit).
 - The `rtl` check cannot pair the context store's count registers, whose words synthesis names as one vector; `equiv` and the gate-level bench pass.
 - The `routing` check counts the bond pads on TopMetal2 as signal routing (a `tool:` row); `make check-routing-layers` stands in and passes.
 - The current density check judges every matched segment (worst 20.8% of the limit) but fails on 958 segments that match no database shape.
