@@ -178,7 +178,7 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 1 density window (Metal2 24.68%)
      -
 
-The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``634e78f`` lines and branches are 100% covered and 90.0% of mutants are caught (95.0% in control logic). At ``634e78f`` three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
+The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` (CI) and in ``signoff-1`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
 
 The routed database of the current RTL is that of ``route-2``; the whole sign-off ran on it as ``signoff-1`` (``runs/signoff-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``).
 

@@ -15,7 +15,7 @@ The pending list held none of the five failed checks when the run started. Each 
    * - check
      - result
    * - lock, design, bench, coverage, mutants, goals
-     - pass (ten bench runs, 128 cycles per event; mutants 90% and 95%)
+     - pass (ten bench runs, 128 cycles per event; lines and branches 100%; mutants 93.3% and 95.0% in control logic)
    * - gatesim, size, equiv, structure, crossings
      - pass (gate-level bench on the synthesized and the final netlist; the final netlist proved equal to the synthesized one)
    * - rtl

@@ -25,8 +25,8 @@ The specification is in `doc/`: the interface (`doc/interface.rst`), the plan wi
 | static IR drop | at most 3% per rail | 0.29% on VDD, 0.26% on VSS, under 0.01% on AVDD and AVSS | `signoff-1` |
 | power, sustained workload | | 63.68 mW (typical corner) | `signoff-1` |
 | DRC, LVS, seal ring and fill | clean | LVS clean (26 of 26); DRC clean but one 800 um Metal2 density window at 24.68% against 25%; extra rule decks not run | `signoff-1`, `drc-2` |
-| mutants caught | 85% of 30, 70% of 20 in control | 90.0%, 95.0% | CI `ci-function` at `634e78f` |
-| RTL coverage | 90% of lines and branches | 100%, 100% | CI `ci-function` at `634e78f` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | CI `ci-function` at `cb3c6e1` |
+| RTL coverage | 90% of lines and branches | 100%, 100% | CI `ci-function` at `cb3c6e1` |
 
 ## Test command
 
@@ -44,7 +44,7 @@ make ci
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
 
-At `634e78f` a clean clone passed all five steps in 16 minutes.
+At `cb3c6e1` a clean clone with an empty HOME passed all five steps in 14 minutes.
 
 `make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It takes about two and a half hours on 15 cores and runs outside CI. `make views` writes the hand-off views.
 
