@@ -13,14 +13,16 @@ eco: $(BUILD)/eco/mangabey.odb
 eco-gds: $(BUILD)/eco/mangabey.gds
 views: $(VIEWS)/mangabey.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mangabey_$(corner).lib) $(VIEWS)/mangabey.gds
 
-$(BUILD)/cts/inputs.sha256: FORCE flow/cts.tcl flow/test_hold.tcl flow/settings.tcl $(BUILD)/place/mangabey.odb \
+$(BUILD)/cts/inputs.sha256: FORCE flow/cts.tcl flow/test_hold.tcl flow/record_timing.tcl flow/settings.tcl $(BUILD)/place/mangabey.odb \
     $(FUNC_SDC) constraints/mangabey_shift.sdc
-	$(call stamp,kit cts test_hold)
+	$(call stamp,kit cts test_hold record_timing)
 
 # the tree with func repair, then hold repair with the shift constraints
 $(BUILD)/cts/mangabey.odb: $(BUILD)/cts/inputs.sha256
 	$(call timed,$(OPENROAD_BACKEND) flow/cts.tcl,cts)
 	$(call timed,$(OPENROAD_BACKEND) flow/test_hold.tcl,test_hold)
+	$(call timed,RECORD_CORNER=slow $(OPENROAD_BACKEND) flow/record_timing.tcl,record_slow)
+	$(call timed,RECORD_CORNER=fast $(OPENROAD_BACKEND) flow/record_timing.tcl,record_fast)
 
 $(BUILD)/route/inputs.sha256: FORCE flow/route.tcl flow/settings.tcl $(BUILD)/cts/mangabey.odb $(FUNC_SDC)
 	$(call stamp,kit floorplan route)

@@ -8,6 +8,7 @@ foreach {name value} {
   cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   cts_root_buffer sg13g2_buf_16
   cts_cluster_size 8
+  cts_max_fanout 8
   cts_cluster_diameter 150
   cts_buffer_distance 200
   cts_balance_tolerance 0.08
@@ -31,7 +32,7 @@ foreach lib $kit_libs_slow {
 foreach lib $kit_libs_fast {
   read_liberty -corner fast $lib
 }
-source $kit_platform/setRC.tcl
+read_estimate_rc -corner slow
 # The platform's clock wire resistance is about four times that of the upper layers that the long clock
 # routes take. With it the trunk and arms looked slow, and the balance put the hub 0.35 ns late once extracted.
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -247,6 +248,35 @@ foreach iterm [$clk_root getITerms] {
   puts "[$inst getName]: $cts_test_mux_cell on [$center_net getName]"
 }
 
+# falling-edge divider above the arm nodes
+# The clk pad's falling edge is 0.84 ns slower than its rising edge at the slow corner, so from a tap the divider
+# took its clock 0.9 ns after the rising-edge registers. Its inverter hangs on the feed of the nearest arm node
+# instead, and the balance below adds what is missing.
+set divider ""
+foreach inst [$block getInsts] {
+  if {[string match *u_record_out.divider* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set divider $inst
+  }
+}
+if {$divider eq ""} {
+  utl::error FLW 207 "evt_out_clk divider register not found"
+}
+set divider_clock [$divider findITerm CLK]
+set divider_inverter [[[$divider_clock getNet] getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$divider_inverter getMaster] getName]]
+    || [[$divider_inverter findITerm A] getNet] ne $clk_root} {
+  utl::error FLW 208 "[$divider getName] is not clocked through an inverter on [$clk_root getName]"
+}
+lassign [pin_center $divider_clock] divider_x divider_y
+set divider_arm [expr {abs($divider_y - $north_y) < abs($divider_y - $south_y) ? "north" : "south"}]
+set divider_feed [[[$block findInst clk_htree_${divider_arm}_node] findITerm A] getNet]
+if {$divider_feed eq $center_net} {
+  set divider_feed [tap_net clk_htree_${divider_arm}_node]
+}
+[$divider_inverter findITerm A] disconnect
+[$divider_inverter findITerm A] connect $divider_feed
+puts "[$divider getName]: inverter [$divider_inverter getName] on [$divider_feed getName]"
+
 # remaining sinks to their nearest tap, other clock gates above it
 set moved [dict create]
 foreach iterm [$clk_root getITerms] {
@@ -341,6 +371,50 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
 
+# The tree builder can leave a root above the Liberty fanout limit (16 loads below one SRAM's capture gate).
+# Loads beyond the limit go to copies of the buffer, placed at their centroid.
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output && [$iterm isInputSignal]} {
+      lappend loads [list [lindex [pin_center $iterm] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= $cts_max_fanout} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set input_net [[$inst findITerm A] getNet]
+  for {set first $cts_max_fanout} {$first < [llength $loads]} {incr first $cts_max_fanout} {
+    set chunk [lrange $loads $first [expr {$first + $cts_max_fanout - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $chunk {
+      lassign [pin_center [lindex $entry 1]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set copy_net [add_clock_buffer [$inst getName]_split_$first [[$inst getMaster] getName] \
+      [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}] $input_net]
+    foreach entry $chunk {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr split_buffers
+  }
+  puts "[$inst getName]: [llength $loads] loads split over [expr {1 + ([llength $loads] - 1) / $cts_max_fanout}] buffers"
+}
+if {$split_buffers > 0} {
+  global_connect
+  detailed_placement
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -376,7 +450,12 @@ proc mean_arrival {pins} {
     if {$pin eq ""} {
       utl::error FLW 205 "no timing pin for $name"
     }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    # a sink clocked through an inverter takes its rising edge from the falling edge of clk
+    if {[get_property $pin arrival_max_fall] < $arrival} {
+      set arrival [expr {$arrival - $::half_period}]
+    }
+    set sum [expr {$sum + $arrival}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -389,6 +468,9 @@ foreach iterm $other_gates {
   set gate [$iterm getInst]
   dict set groups [$gate getName] [list $iterm [tree_sinks [[$gate getFirstOutput] getNet]]]
 }
+set divider_inverter [[[$divider_clock getNet] getFirstOutput] getInst]
+dict set groups divider [list [$divider_inverter findITerm A] [list [$divider_clock getName]]]
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
 foreach {macro clock_pin gate_pins} $sram_leaves {
   set registers {}
   foreach iterm $gate_pins {
@@ -476,6 +558,9 @@ report_tns -max
 report_tns -min
 
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
+# Both corners share this session, so the forwarded clock's latency mixes them at the record outputs and shows
+# hold misses that sign-off, one corner at a time, does not see. flow/record_timing.tcl judges those ports.
+set_false_path -hold -to [get_ports {evt_out_data[*] evt_out_frame}]
 repair_timing -hold -hold_margin $cts_hold_margin -verbose
 
 detailed_placement

@@ -12,6 +12,22 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
 set dbu [$block getDbUnitsPerMicron]
+
+# forwarded clock buffer
+# The RTL's kept buf_1 drove about 1 mm of wire to the evt_out_clk pad with a 1.26 ns slew, which made the pad
+# 1.5 ns slower and put the forwarded clock late against the record data (hold at the slow corner).
+set forward_buffer ""
+foreach inst [$block getInsts] {
+  if {[string match *u_record_out*u_evt_out_clk_buf [$inst getName]]} {
+    set forward_buffer $inst
+  }
+}
+if {$forward_buffer eq ""} {
+  utl::error FLW 110 "forwarded clock buffer u_evt_out_clk_buf not found"
+}
+$forward_buffer swapMaster [[ord::get_db] findMaster $place_forward_buffer]
+puts "[$forward_buffer getName]: $place_forward_buffer"
+
 set timing [expr {$place_timing_driven ? "-timing_driven" : ""}]
 
 # global placement, free of the hub region

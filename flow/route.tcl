@@ -6,7 +6,9 @@ foreach {name value} {
   route_diode sg13g2_antennanp
   route_antenna_margin 30
   route_antenna_rounds 3
-  route_setup_margin 0.05
+  route_setup_margin 0.15
+  route_slew_margin 10
+  route_cap_margin 10
   route_hold_margin 0.05
 } {
   if {![info exists $name]} {
@@ -26,7 +28,7 @@ foreach lib $kit_libs_slow {
 foreach lib $kit_libs_fast {
   read_liberty -corner fast $lib
 }
-source $kit_platform/setRC.tcl
+read_estimate_rc -corner slow
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -93,21 +95,26 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
-# repair at global route, only where the tree stage left misses
-# Electrical repair was done at the tree stage. Here it ran for over 15 minutes on the scan enable net
-# without a result, so only timing is repaired.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  global_route -start_incremental
+# repair at global route
+# Without electrical repair here, 118 slew and 51 capacitance misses were left on nets that routing made longer.
+# Both corners share this session, so the record outputs' hold is left to flow/record_timing.tcl.
+set_false_path -hold -to [get_ports {evt_out_data[*] evt_out_frame}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.rpt
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
+if {[sta::worst_slack -max] < $route_setup_margin || [sta::worst_slack -min] < 0} {
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns -max
-  report_tns -min
 }
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_after.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+write_db $out/mangabey_global.odb
 
 repair_antennas $route_diode -iterations 5 -ratio_margin $route_antenna_margin
 check_placement -verbose

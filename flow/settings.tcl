@@ -87,9 +87,32 @@ set pdn_sensor_strap_width 10.0
 set pdn_sensor_ring_gap 5.0
 set pdn_sram_pitch 18.0
 
+# parasitic estimates
+# Over every net above 20 fF of the routed design, the extracted slow-corner wire capacitance came out 1.23 times
+# the placement estimate, and repair on the kit's figures left 0.92 ns of setup and 118 slew misses after routing.
+# The slow corner's estimates are therefore raised by this factor.
+set estimate_slow_cap_scale 1.25
+
+proc read_estimate_rc {args} {
+  upvar #0 kit_platform platform estimate_slow_cap_scale scale
+  source $platform/setRC.tcl
+  set source [open $platform/setRC.tcl]
+  set text [read $source]
+  close $source
+  foreach {line layer resistance capacitance} [regexp -all -inline \
+      {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$args
+  }
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text line resistance capacitance]} {
+    utl::error FLW 100 "no signal wire figures in $platform/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$args
+}
+
 # placement
 set place_density 0.72
 set place_timing_driven 1
+set place_forward_buffer sg13g2_buf_16
 
 # routing
 set route_signal_layers Metal2-Metal5

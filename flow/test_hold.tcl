@@ -20,7 +20,7 @@ foreach lib $kit_libs_slow {
 foreach lib $kit_libs_fast {
   read_liberty -corner fast $lib
 }
-source $kit_platform/setRC.tcl
+read_estimate_rc -corner slow
 set_wire_rc -clock -layers {Metal4 Metal5}
 
 # The func constraints hold scan_en and test_mode low, so the tree stage repairs no scan hop. Here the shift

@@ -142,7 +142,7 @@ module context_store #(
     logic update_here;
     logic slot_here;
     logic count_clk;
-    logic [15:0] counts [16];
+    logic [15:0][15:0] counts;
 
     assign load_here = load_context == 3'(c);
     assign seed_here = seed_valid & (seed_context_out == 3'(c));
