@@ -375,7 +375,7 @@ The power grid uses Metal1 rails, Metal5 straps across the macros' Metal4 supply
 Clock tree
 ----------
 
-The ``clk`` pad is the northernmost on the west side, far from the southeast macros, so the core clock gets a built trunk: buffers at even spacing from the pad into the west end of the north band, along the band to the center column and down the column to the core center. An H-tree then reaches a tap in each quarter of the two bands and one in the hub at the center. The tree builder works only below these taps. Each SRAM's clock pin shares a leaf buffer with the clock gate of its own read register, so the macro and its read register see the same arrival. Clock gates hang one level above the taps, which makes up for the gate's delay. After the tree is built, groups of sinks that arrive early at the slow corner get delay cells ahead of their entry pin until every group is within the skew tolerance of the latest one.
+The ``clk`` pad is the northernmost on the west side, far from the southeast macros, so the core clock gets a built trunk: buffers at even spacing from the pad into the west end of the north band, along the band to the center column and down the column to the core center. An H-tree then reaches a tap in each quarter of the two bands and one in the hub at the center. The tree builder works only below these taps. Each SRAM's clock pin shares a leaf buffer with the clock gate of its own read register, so the macro and its read register see the same arrival. Clock gates hang one level above the taps, which makes up for the gate's delay. After the tree is built, groups of sinks that arrive early at the slow corner get delay cells ahead of their entry pin until every group is within the skew tolerance of the latest one. The falling-edge divider takes its clock through an inverter on the feed of the nearest H-tree arm node, because the clk pad's falling edge is about 0.8 ns slower than its rising edge at the slow corner; the balance counts its rising edge from the falling edge of ``clk``. Its kept output buffer is upsized to buf_16 at placement, so that the ``evt_out_clk`` pad sees a sharp edge.
 
 ``evt_in_clk`` and ``ring_clk`` get their own trees below their test clock muxes. The plan is 2.6 ns of insertion at the slow corner against the 3.5 ns cap, and 0.45 ns of skew against 0.6 ns.
 

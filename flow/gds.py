@@ -151,12 +151,23 @@ def fill_front_end(input_path, margin, top_name, black_boxes):
     return layout, top
 
 
+def largest_box(polygon, width):
+    best = None
+    for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids):
+        for part in polygon.decompose_trapezoids(mode):
+            box = part.bbox()
+            if part.is_box() and min(box.width(), box.height()) >= width and (best is None or box.area() > best.area()):
+                best = box
+    return best
+
+
 def fill_metal_gaps(layout, top, black_boxes):
-    """Squares of 2 um and 1 um in the gaps that the kit's metal fill cells leave on Metal1 to Metal5.
+    """Squares of 2 um and 1 um, then rectangles, in the gaps that the kit's metal fill cells leave on Metal1 to Metal5.
 
     The kit's fill cells need wide gaps, so 800 um windows over the hub and the macro rows stayed under the 25%
-    local minimum. A square keeps at least 0.42 um from any metal and from the next square, and stays out of the
-    macros, pads and the sensor.
+    local minimum. Squares on a fixed pitch miss most of the long gaps between parallel wires, which the rectangles
+    then take. Every piece keeps at least 0.42 um from any metal and from the next piece, is 1 um wide or more and
+    at most 4.58 um long, and stays out of the macros, pads and the sensor.
     """
     dbu = layout.dbu
     seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
@@ -169,8 +180,20 @@ def fill_metal_gaps(layout, top, black_boxes):
     for outline in black_box_areas(top, black_boxes, dbu):
         hard.insert(outline)
     hard = hard.merged().sized(int(2.0 / dbu))
+    space = int(0.42 / dbu)
+    width = int(1.0 / dbu)
     pitch = int(1.42 / dbu)
     big_pitch = int(2.42 / dbu)
+
+    # cut lines that keep each rectangle within the 5 um maximum fill width
+    area = inside.bbox()
+    cut_pitch = int(5.0 / dbu)
+    cuts = db.Region()
+    for x in range(area.left, area.right, cut_pitch):
+        cuts.insert(db.Box(x, area.bottom, x + space, area.top))
+    for y in range(area.bottom, area.top, cut_pitch):
+        cuts.insert(db.Box(area.left, y, area.right, y + space))
+
     for number in (8, 10, 30, 50, 67):
         metal = db.Region()
         for datatype in (0, 2, 22):
@@ -180,21 +203,36 @@ def fill_metal_gaps(layout, top, black_boxes):
                 shapes.unselect_cells("RM_IHPSG13*")
                 shapes.unselect_cells("sg13g2_IOPad*")
                 metal += db.Region(shapes)
-        free = (inside - hard - metal.merged().sized(int(0.42 / dbu))).merged()
+        gaps = (inside - hard - metal.merged().sized(space)).merged()
+
         # 2 um squares first where the gaps are wide, then two passes of 1 um squares, each aligned afresh in
         # what the pass before left
         big = layout.create_cell(f"mangabey_fill_metal_{number}_big")
         big.shapes(layout.layer(number, 22)).insert(db.Box(210, 210, 2210, 2210))
         small = layout.create_cell(f"mangabey_fill_metal_{number}")
         small.shapes(layout.layer(number, 22)).insert(db.Box(210, 210, 1210, 1210))
+        free = gaps
         for tile, step in ((big, big_pitch), (small, pitch), (small, pitch)):
             remaining = db.Region()
             top.fill_region(free, tile.cell_index(), db.Box(0, 0, step, step), None, remaining, db.Vector(0, 0),
                             None, db.Box())
             free = remaining
-        placed = sum(instance.cell_inst.size() for instance in top.each_inst()
-                     if instance.cell_index in (big.cell_index(), small.cell_index()))
-        print(f"metal fill in gaps: {placed} squares on layer {number}")
+        squares = sum(instance.cell_inst.size() for instance in top.each_inst()
+                      if instance.cell_index in (big.cell_index(), small.cell_index()))
+
+        # rectangles in what the squares left
+        placed = top.begin_shapes_rec(layout.layer(number, 22))
+        placed.unselect_all_cells()
+        placed.select_cells(f"mangabey_fill_metal_{number}*")
+        left = gaps - db.Region(placed).sized(space)
+        pieces = ((left.sized(-width // 2).sized(width // 2) & left) - cuts).merged()
+        boxes = db.Region([box for box in (largest_box(polygon, width) for polygon in pieces.each()) if box])
+
+        # Opening a gap can split it at a narrow neck into parts closer than the fill space, so rectangles
+        # that break the spacing are dropped.
+        boxes -= boxes.interacting(boxes.space_check(space).polygons(1))
+        top.shapes(layout.layer(number, 22)).insert(boxes)
+        print(f"metal fill in gaps: {squares} squares and {boxes.count()} rectangles on layer {number}")
 
 
 def density(layout, top, layers, area):
