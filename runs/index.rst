@@ -177,16 +177,52 @@ One row for each run that decided something. Timing is at the slow corner with t
      -
      - 1 density window (Metal2 24.68%)
      -
+   * - ``place-7``
+     - ``7b69796``
+     - global placement
+     - -0.201 (clk); -0.721 (record outputs, ideal clocks)
+     - -5.9
+     - -0.709
+     -
+     -
+     - 45,601 / 1,852,233 (SRAMs included)
+   * - ``cts-4``
+     - ``7b69796``
+     - clock tree and repair, slow estimates scaled 1.25
+     - -0.02
+     - -0.02
+     - +0.05; record outputs +1.75 (slow) and +2.21 (fast), one corner each
+     -
+     -
+     - 2,108,263 um2 design area
+   * - ``route-3``
+     - ``7b69796``
+     - routing and finishing, electrical repair at global route
+     - -0.33 (extracted)
+     - -0.63
+     - 0.00 (fast, SRAM data pin)
+     - 0
+     - 0 router markers
+     - 2,121,799 um2 design area
+   * - ``signoff-2``
+     - ``57f8fe3``
+     - whole sign-off on ``route-3``
+     - -0.33 (func, slow)
+     - -0.63
+     - -0.08 (scan input hop, shift, slow); -0.0009 (SRAM data pin, fast)
+     - 0
+     - clean; LVS clean
+     - 45,574 / 877,780 (final)
 
-The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` (CI) and in ``signoff-1`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
+The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` and ``7b69796`` (CI) and in ``signoff-1`` and ``signoff-2`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
 
-The routed database of the current RTL is that of ``route-2``; the whole sign-off ran on it as ``signoff-1`` (``runs/signoff-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``).
+The routed database of the current RTL is that of ``route-3``; the whole sign-off ran on it as ``signoff-2`` (``runs/signoff-2.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). The earlier database of ``route-2`` was judged by ``signoff-1``.
 
 ``drc-2`` streamed the same database again with the gap fill of ``cb3c6e1`` (2 um squares first, and Metal1 too) and ran the decks alone (1,830 s): front end, back end and wells clean, the Metal1 window of ``signoff-1`` above 25%, and the Metal2 window over the hub at 24.68%::
 
     fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1200.00) in mangabey
 
-The project's own checks on that database (``make -k -j 4 checks``, after ``signoff-1``):
+The project's own checks on the database of ``route-3`` (``make -k checks``, after ``signoff-2``; the figures of ``signoff-1`` in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -194,22 +230,22 @@ The project's own checks on that database (``make -k -j 4 checks``, after ``sign
    * - check
      - result
    * - ``check-scan``
-     - pass: four chains of 1,522 to 1,523 shifts bit-exact, 3,048 of 6,091 unloaded bits changed by the capture edge, none unknown (534 s)
+     - pass: four chains of 1,522 to 1,523 shifts bit-exact, 3,002 of 6,091 unloaded bits changed by the capture edge, none unknown (284 s)
    * - ``check-four-state``
      - pass, idle and active, no control output unknown
    * - ``check-clock`` (routed, extracted)
-     - fail on skew alone: insertion at most 2.78 ns (slow, at the falling-edge divider); rising-edge sinks 1.84 ns and 0.20 ns at the slow corner; 1.14 ns of skew with the divider counted
+     - pass: insertion at most 1.92 ns (slow, at the falling-edge divider), skew 0.26 ns (slow), 0.30 ns (typical and fast), divider counted (fail on skew, 1.14 ns)
    * - ``check-current-density``
-     - fail: 958 of 709,101 segments match no shape of the database; every matched wire and via is under 21% of its DC limit
+     - fail: 1,161 of 718,953 segments match no shape of the database; every matched wire and via is under 21% of its DC limit (958 of 709,101)
    * - ``check-routing-layers``
-     - pass on Metal2 to Metal5, and fails as it must with the top layer lowered to Metal4 (1,627 nets)
+     - pass on Metal2 to Metal5 (839,502 segments on 54,658 nets), and fails as it must with the top layer lowered to Metal4 (1,845 nets)
    * - floorplan and scan check (CI)
      - pass: 52.2% starting utilization, only the sensor supplies in the keep-out, on TopMetal2, four chains of 1,523 flops with the divider first in chain 2
 
 RTL freeze
 ----------
 
-The RTL is frozen at ``7ffb5da``, the commit of ``place-5``. Every later commit changes the flow, constraints, tests, documents or run records only. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. The sign-off run ``signoff-1`` lists two findings that may call for one: the registers of the context store's count arrays, whose names synthesis does not keep (``rtl`` check), and the weak cells on long nets in the step scheduler, which an electrical repair on the routed database may cure without one.
+The RTL is frozen at ``7ffb5da``, the commit of ``place-5``. Every later commit changes the flow, constraints, tests, documents or run records only. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. The sign-off run ``signoff-1`` found that synthesis did not keep the names of the context store's count registers (``rtl`` check, 96 registers unpaired). Commit ``7b69796`` makes that array packed, with no change of function (the ten bench runs pass); ``signoff-2`` passes the ``rtl`` check. No other RTL change followed.
 
 Hand-off views
 --------------

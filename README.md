@@ -6,27 +6,27 @@ Mangabey-POS is a 16-channel gamma-camera event positioner on IHP SG13G2. It rec
 
 The specification is in `doc/`: the interface (`doc/interface.rst`), the plan with the arithmetic, schedule, clocking, floorplan and budgets (`doc/plan.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, listed in `runs/index.rst`.
 
-**The design is not signed off.** The whole sign-off has run once on the routed chip (`signoff-1`, SIGNOFF FAIL on rtl, routing, drc, slack and electrical; each miss now stands in `signoff/pending`). The figures below come from commit `ea8ac12` (design of run `route-2`) and the runs named beside them. The RTL is frozen at commit `7ffb5da`.
+**The design is not signed off.** The whole sign-off has run twice on the routed chip. The second run (`signoff-2`, design of `route-3`) ended SIGNOFF OPEN, 26 checks passed, open on routing (a `tool:` row), slack and electrical; each miss stands in `signoff/pending` with its figure. The figures below come from commit `7b69796` (design of `route-3`, GDS fill of `57f8fe3`) and the runs named beside them. The RTL was frozen at `7ffb5da`; one later change, named by the sign-off `rtl` check, is in `7b69796`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload` |
-| cells | about 32,000 | 45,472 after synthesis, 3 contexts | `place-6` |
-| starting utilization | 52% | 52.2% | `place-6` |
-| setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.226 ns on clk paths; -0.734 ns at the record outputs, whose forwarded clock is ideal before the tree | `place-6` |
-| setup, routed and extracted, every mode and corner | slack at least 0 | -0.92 ns in `func` at the slow corner (58 of 12,815 endpoints, TNS -31.1 ns); -0.80 ns at the `evt_out_clk` port in `shift` and `capture` at the slow corner; every other mode and corner met | `signoff-1` |
-| hold, routed and extracted, every mode and corner | slack at least 0 | -0.41 ns at the record outputs in `func` at the slow corner (9 of 12 ports); every register and macro pin met at every corner | `signoff-1` |
-| slew, capacitance and fanout | Liberty's limits | at the slow corner 118 pins over the slew limit (worst 4.31 ns against 2.51 ns) and 51 over the capacitance limit (worst 507 fF against 300 fF); one clock buffer over the fanout limit (16 against 8) | `signoff-1` |
-| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers; no open or short | `route-2`, `signoff-1` |
-| clock insertion from the `clk` pad | at most 3.5 ns | 1.84 ns over rising-edge sinks; 2.78 ns at the falling-edge divider (slow, routed and extracted) | `make check-clock` on `route-2` |
-| clock skew | at most 0.6 ns | 0.20 ns over rising-edge sinks (slow); 1.14 ns with the falling-edge divider counted | `make check-clock` on `route-2` |
-| static IR drop | at most 3% per rail | 0.29% on VDD, 0.26% on VSS, under 0.01% on AVDD and AVSS | `signoff-1` |
-| power, sustained workload | | 63.68 mW (typical corner) | `signoff-1` |
-| DRC, LVS, seal ring and fill | clean | LVS clean (26 of 26); DRC clean but one 800 um Metal2 density window at 24.68% against 25%; extra rule decks not run | `signoff-1`, `drc-2` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | CI `ci-function` at `cb3c6e1` |
-| RTL coverage | 90% of lines and branches | 100%, 100% | CI `ci-function` at `cb3c6e1` |
+| cells | about 32,000 | 45,574 after synthesis, 3 contexts | `signoff-2` |
+| starting utilization | 52% | 52.2% | `place-7` |
+| setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.201 ns on clk paths; -0.721 ns at the record outputs, whose forwarded clock is ideal before the tree | `place-7` |
+| setup, routed and extracted, every mode and corner | slack at least 0 | -0.33 ns in `func` at the slow corner (2 of 12,831 endpoints, TNS -0.63 ns); every other mode and corner met, the record outputs and the `evt_out_clk` port included | `signoff-2` |
+| hold, routed and extracted, every mode and corner | slack at least 0 | -0.0009 ns at one SRAM data pin at the fast corner; -0.08 ns at one scan input hop in `shift` and `capture` at the slow corner; the record outputs met at every corner | `signoff-2` |
+| slew, capacitance and fanout | Liberty's limits | at the slow corner 11 pins over the slew limit (worst the `test_mode` pad output) and 18 over the capacitance limit (worst 365 fF against 300 fF); five SRAM data outputs up to 88 fF against 64 fF; no fanout miss | `signoff-2` |
+| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers; no open or short | `route-3`, `signoff-2` |
+| clock insertion from the `clk` pad | at most 3.5 ns | 1.92 ns at the falling-edge divider, 1.89 ns over rising-edge sinks (slow, routed and extracted) | `make check-clock` on `route-3` |
+| clock skew | at most 0.6 ns | 0.26 ns (slow), 0.30 ns (typical and fast), the falling-edge divider counted | `make check-clock` on `route-3` |
+| static IR drop | at most 3% per rail | 0.30% on the worst rail | `signoff-2` |
+| power, sustained workload | | 63.74 mW (typical corner) | `signoff-2` |
+| DRC, LVS, seal ring and fill | clean | DRC clean, density windows included (worst Metal2 window 28.7% on the `signoff-1` database, `57f8fe3`); LVS clean (26 of 26); extra rule decks not run | `signoff-2` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff-2`, CI `ci-function` at `7b69796` |
+| RTL coverage | 90% of lines and branches | 100%, 100% | `signoff-2`, CI `ci-function` at `7b69796` |
 
 ## Test command
 
@@ -44,7 +44,7 @@ make ci
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
 
-At `cb3c6e1` a clean clone with an empty HOME passed all five steps in 14 minutes.
+At `7b69796` a clean clone with an empty HOME passed all five steps in 16 minutes.
 
 `make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It takes about two and a half hours on 15 cores and runs outside CI. `make views` writes the hand-off views.
 
@@ -74,20 +74,20 @@ At `cb3c6e1` a clean clone with an empty HOME passed all five steps in 14 minute
 
 Closed:
 
-- RTL of every unit, bit-exact with the Python reference model (`model/`), which also writes the test cases. RTL freeze at `7ffb5da`: a later RTL change needs a reason from a report, a review or a failing test.
+- RTL of every unit, bit-exact with the Python reference model (`model/`), which also writes the test cases. RTL freeze at `7ffb5da`: a later RTL change needs a reason from a report, a review or a failing test. The one change since, the context store's counts as a packed array in `7b69796`, answers the sign-off `rtl` check of `signoff-1`, which now passes.
 - Self-checking top-level testbench of ten runs, all passing, with mutants and coverage above their bars.
 - Constraints for the modes `func`, `shift` and `capture`.
-- Flow from synthesis to GDS: scan chains stitched by location, the designed clock trunk and H-tree with shift-mode hold repair, routing on Metal2 to Metal5 with antenna repair, fill cells, seal ring and fill in the GDS.
-- Placed timing of the core clock meets its target (`place-6`).
+- Flow from synthesis to GDS: scan chains stitched by location, the designed clock trunk and H-tree with shift-mode hold repair, electrical and timing repair at global route, routing on Metal2 to Metal5 with antenna repair, fill cells, seal ring and fill in the GDS.
+- Placed timing of the core clock meets its target (`place-7`).
+- The record outputs and the `evt_out_clk` port meet setup and hold in every mode and at every corner (`signoff-2`), after the forwarded clock buffer was upsized and the divider's clock moved above the arm node (`cts-4`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Routed setup misses by 0.92 ns at the slow corner (58 endpoints), and 118 pins break the slew limit and 51 the capacitance limit: weak cells on nets that detailed routing made longer than estimated. The ECO stage that would repair them on the routed database did not finish a round (`eco-1`): the router, started from the database, either stops on the truncated wire ends at off-grid pins or, once those nets are routed again, leaves hundreds of thousands of markers.
-- The record outputs miss hold by 0.41 ns at the slow corner, and in the test modes the `evt_out_clk` port misses its tester setup by 0.80 ns (`signoff-1`).
-- Clock skew with the falling-edge divider counted is 1.14 ns at the slow corner; the rising-edge sinks alone have 0.20 ns (`make check-clock`).
-- One 800 um Metal2 density window is at 24.68% against 25% (`drc-2`, with the denser gap fill of `cb3c6e1` that brought the Metal1 window of `signoff-1` above the limit).
-- The `rtl` check cannot pair the context store's count registers, whose words synthesis names as one vector; `equiv` and the gate-level bench pass.
+- Routed setup misses by 0.33 ns at the slow corner on two step scheduler SRAM enables, one SRAM data pin misses hold by 0.0009 ns at the fast corner, and one scan input hop misses hold by 0.08 ns in the test modes at the slow corner (`signoff-2`).
+- At the slow corner 11 pins break the slew limit and 18 the capacitance limit, the `test_mode` net among them, which the repair skips because case analysis holds it; five SRAM data outputs drive up to 88 fF against 64 fF (`signoff-2`).
+- No repair runs on the routed database. The ECO stage did not finish a round (`eco-1`): the router, started from the database, either stops on the truncated wire ends at off-grid pins or, once those nets are routed again, leaves hundreds of thousands of markers.
 - The `routing` check counts the bond pads on TopMetal2 as signal routing (a `tool:` row); `make check-routing-layers` stands in and passes.
-- The current density check judges every matched segment (worst 20.8% of the limit) but fails on 958 segments that match no database shape.
-- The synthesized size, 45,472 cells, is above the planned 32,000, and the locked size limit of 64,000 misstates the plan (row `spec:cells`).
+- The current density check judges every matched segment (worst 20.8% of the limit) but fails on 1,161 of 718,953 segments that match no database shape (`signoff-2`).
+- At placement the record output ports read -0.721 ns, because the forwarded clock is ideal before the tree (row `place_timing`); after the tree they meet.
+- The synthesized size, 45,574 cells, is above the planned 32,000, and the locked size limit of 64,000 misstates the plan (row `spec:cells`).
 - The scan capture check counts unknown bits only; it has no expected capture values (no ATPG patterns), and the 512 flops fed by SRAM read data are not judged after capture.
