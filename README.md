@@ -44,7 +44,7 @@ make ci
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
 
-At `7b69796` a clean clone with an empty HOME passed all five steps in 16 minutes.
+At `7b69796` and again at `2d4dca9` a clean clone with an empty HOME passed all five steps (16 and 13 minutes).
 
 `make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It takes about two and a half hours on 15 cores and runs outside CI. `make views` writes the hand-off views.
 
