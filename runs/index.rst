@@ -236,7 +236,7 @@ The project's own checks on the database of ``route-3`` (``make -k checks``, aft
    * - ``check-clock`` (routed, extracted)
      - pass: insertion at most 1.92 ns (slow, at the falling-edge divider), skew 0.26 ns (slow), 0.30 ns (typical and fast), divider counted (fail on skew, 1.14 ns)
    * - ``check-current-density``
-     - fail: 1,161 of 718,953 segments match no shape of the database; every matched wire and via is under 21% of its DC limit (958 of 709,101)
+     - pass: 618,980 wires and vias judged, worst 21.4% of the DC limit; segments inside cells' and macros' own pins left out with their count; fails as it must on one raised current and on two moved segments (was: 958 of 709,101 unmatched)
    * - ``check-routing-layers``
      - pass on Metal2 to Metal5 (839,502 segments on 54,658 nets), and fails as it must with the top layer lowered to Metal4 (1,845 nets)
    * - floorplan and scan check (CI)

@@ -79,6 +79,7 @@ Closed:
 - Constraints for the modes `func`, `shift` and `capture`.
 - Flow from synthesis to GDS: scan chains stitched by location, the designed clock trunk and H-tree with shift-mode hold repair, electrical and timing repair at global route, routing on Metal2 to Metal5 with antenna repair, fill cells, seal ring and fill in the GDS.
 - Placed timing of the core clock meets its target (`place-7`).
+- DC current density passes on `signoff-2`: worst 21.4% of the limit over 618,980 wires and vias; the segments inside cells' and macros' own supply pins are left out with their count, because the IR model feeds that metal at the pins' centres.
 - The record outputs and the `evt_out_clk` port meet setup and hold in every mode and at every corner (`signoff-2`), after the forwarded clock buffer was upsized and the divider's clock moved above the arm node (`cts-4`).
 
 Open (each stands in `signoff/pending` with its figure):
@@ -87,7 +88,6 @@ Open (each stands in `signoff/pending` with its figure):
 - At the slow corner 11 pins break the slew limit and 18 the capacitance limit, the `test_mode` net among them, which the repair skips because case analysis holds it; five SRAM data outputs drive up to 88 fF against 64 fF (`signoff-2`).
 - No repair runs on the routed database. The ECO stage did not finish a round (`eco-1`): the router, started from the database, either stops on the truncated wire ends at off-grid pins or, once those nets are routed again, leaves hundreds of thousands of markers.
 - The `routing` check counts the bond pads on TopMetal2 as signal routing (a `tool:` row); `make check-routing-layers` stands in and passes.
-- The current density check judges every matched segment (worst 20.8% of the limit) but fails on 1,161 of 718,953 segments that match no database shape (`signoff-2`).
 - At placement the record output ports read -0.721 ns, because the forwarded clock is ideal before the tree (row `place_timing`); after the tree they meet.
 - The synthesized size, 45,574 cells, is above the planned 32,000, and the locked size limit of 64,000 misstates the plan (row `spec:cells`).
 - The scan capture check counts unknown bits only; it has no expected capture values (no ATPG patterns), and the 512 flops fed by SRAM read data are not judged after capture.
