@@ -30,7 +30,12 @@ $(BUILD)/route/inputs.sha256: FORCE flow/route.tcl flow/settings.tcl $(BUILD)/ct
 $(BUILD)/route/mangabey.odb: $(BUILD)/route/inputs.sha256
 	$(call timed,$(OPENROAD_BACKEND) flow/route.tcl,route)
 
-$(BUILD)/final/inputs.sha256: FORCE flow/finish.tcl flow/settings.tcl $(BUILD)/route/mangabey.odb $(FUNC_SDC)
+# The routing session leaves both checks at the record outputs to one corner at a time, as on the tree.
+$(BUILD)/route/record_%.rpt: $(BUILD)/route/mangabey.odb flow/record_timing.tcl
+	$(call timed,RECORD_CORNER=$* RECORD_DB=$< RECORD_REPORT=$@ $(OPENROAD_BACKEND) flow/record_timing.tcl,record_$*)
+
+$(BUILD)/final/inputs.sha256: FORCE flow/finish.tcl flow/settings.tcl $(BUILD)/route/mangabey.odb $(FUNC_SDC) \
+    $(BUILD)/route/record_slow.rpt $(BUILD)/route/record_fast.rpt
 	$(call stamp,kit finish extract)
 
 $(BUILD)/final/mangabey.odb: $(BUILD)/final/inputs.sha256

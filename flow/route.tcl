@@ -7,9 +7,9 @@ foreach {name value} {
   route_antenna_margin 30
   route_antenna_rounds 3
   route_setup_margin 0.15
-  route_slew_margin 10
-  route_cap_margin 10
-  route_hold_margin 0.05
+  route_slew_margin 20
+  route_cap_margin 25
+  route_hold_margin 0.1
 } {
   if {![info exists $name]} {
     set $name $value
@@ -97,15 +97,30 @@ report_tns -min
 
 # repair at global route
 # Without electrical repair here, 118 slew and 51 capacitance misses were left on nets that routing made longer.
-# Both corners share this session, so the record outputs' hold is left to flow/record_timing.tcl.
-set_false_path -hold -to [get_ports {evt_out_data[*] evt_out_frame}]
+# Both corners share this session, so the forwarded clock's latency mixes them at the record outputs: in route-3
+# their setup read -3.43 ns here and the setup repair spent itself on them, while one corner at a time they meet
+# by over 4 ns. Both checks at those ports are left to flow/record_timing.tcl, which the recipe runs after this.
+set_false_path -to [get_ports {evt_out_data[*] evt_out_frame}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.rpt
+
+# Case analysis holds test_mode and scan_en low in the func constraints, and the repair skips held nets: in
+# signoff-2 the test_mode pad output drove its muxes at a 2.10 ns slew. Both are freed for the electrical repair.
+proc repair_electrical {} {
+  upvar #0 route_slew_margin slew_margin route_cap_margin cap_margin
+  set held [get_ports {test_mode scan_en}]
+  unset_case_analysis $held
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+  set_case_analysis 0 $held
+}
+
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
-if {[sta::worst_slack -max] < $route_setup_margin || [sta::worst_slack -min] < 0} {
+repair_electrical
+if {[sta::worst_slack -max] < $route_setup_margin || [sta::worst_slack -min] < $route_hold_margin} {
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin
 }
+# The setup repair lengthens nets after the first electrical repair (four SRAM write-data nets in route-3).
+repair_electrical
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing

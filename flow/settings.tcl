@@ -90,18 +90,36 @@ set pdn_sram_pitch 18.0
 # parasitic estimates
 # Over every net above 20 fF of the routed design, the extracted slow-corner wire capacitance came out 1.23 times
 # the placement estimate, and repair on the kit's figures left 0.92 ns of setup and 118 slew misses after routing.
-# The slow corner's estimates are therefore raised by this factor.
+# The slow corner's wire estimate is therefore raised by this factor.
 set estimate_slow_cap_scale 1.25
+# Per layer, the kit's figures miss most on Metal5. A least-squares fit of the sign-off extraction of signoff-2
+# (3,184 nets over 200 um; wire length by layer from the routed DEF, plus a term per pin) gave 0.127, 0.184, 0.188
+# and 0.192 fF/um on Metal2 to Metal5, against the kit's 0.169, 0.183, 0.166 and 0.086: the long nets that global
+# routing puts on Metal5 carried twice their estimate, and a setup path estimated +1.0 ns at global route missed by
+# 0.33 ns once extracted. The slow corner's layer estimates are the larger of the two, raised by 10% for detours
+# (pF/um). The sign-off extraction also takes the technology LEF's 20 ohm for each cut of Via1 to Via4, where the
+# kit's estimate has 2 (kohm per cut).
+set estimate_slow_layer_cap {Metal2 1.86e-4 Metal3 2.02e-4 Metal4 2.07e-4 Metal5 2.12e-4}
+set estimate_via_resistance {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3}
 
 proc read_estimate_rc {args} {
-  upvar #0 kit_platform platform estimate_slow_cap_scale scale
+  upvar #0 kit_platform platform estimate_slow_cap_scale scale estimate_slow_layer_cap layer_cap \
+    estimate_via_resistance via_resistance
   source $platform/setRC.tcl
   set source [open $platform/setRC.tcl]
   set text [read $source]
   close $source
   foreach {line layer resistance capacitance} [regexp -all -inline \
       {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$args
+    if {[dict exists $layer_cap $layer]} {
+      set capacitance [dict get $layer_cap $layer]
+    } else {
+      set capacitance [expr {$capacitance * $scale}]
+    }
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance {*}$args
+  }
+  dict for {via resistance} $via_resistance {
+    set_layer_rc -via $via -resistance $resistance {*}$args
   }
   if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text line resistance capacitance]} {
     utl::error FLW 100 "no signal wire figures in $platform/setRC.tcl"
