@@ -82,6 +82,17 @@ foreach iterm [$sensor getITerms] {
   }
 }
 puts "sensor antenna diodes: $diodes"
+
+# test mode nets
+# Case analysis holds test_mode and scan_en low in the func constraints, and the repair skips held nets: in
+# signoff-2 the test_mode pad output drove its muxes at a 2.10 ns slew. Both are freed for a repair on the
+# placement estimate here. Freed at global route, the repair rerouted after every repeater and had not
+# finished one net after 27 minutes.
+estimate_parasitics -placement
+set held [get_ports {test_mode scan_en}]
+unset_case_analysis $held
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 $held
 global_connect
 detailed_placement
 check_placement -verbose
@@ -103,24 +114,14 @@ report_tns -min
 set_false_path -to [get_ports {evt_out_data[*] evt_out_frame}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.rpt
 
-# Case analysis holds test_mode and scan_en low in the func constraints, and the repair skips held nets: in
-# signoff-2 the test_mode pad output drove its muxes at a 2.10 ns slew. Both are freed for the electrical repair.
-proc repair_electrical {} {
-  upvar #0 route_slew_margin slew_margin route_cap_margin cap_margin
-  set held [get_ports {test_mode scan_en}]
-  unset_case_analysis $held
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-  set_case_analysis 0 $held
-}
-
 global_route -start_incremental
-repair_electrical
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
 if {[sta::worst_slack -max] < $route_setup_margin || [sta::worst_slack -min] < $route_hold_margin} {
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin
 }
 # The setup repair lengthens nets after the first electrical repair (four SRAM write-data nets in route-3).
-repair_electrical
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing
