@@ -8,12 +8,13 @@ foreach {name value} [subst {
   eco_out build/flow/eco
   eco_scratch build/backend/eco
   eco_setup_margin 0.05
-  eco_hold_margin 0.03
-  eco_hold_repair 0
-  eco_antenna_rounds 3
+  eco_hold_margin 0.05
+  eco_hold_repair 1
+  eco_signoff_parasitics 0
+  eco_antenna_rounds 4
   route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   route_diode sg13g2_antennanp
-  route_antenna_margin 20
+  route_antenna_margin 30
   finish_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   extract_capacitance_scale {slow 1.12 fast 0.88}
@@ -81,7 +82,9 @@ proc read_corner_parasitics {use_signoff} {
   }
 }
 
-read_corner_parasitics 1
+# The sign-off folder can hold an earlier database's parasitics, so the round extracts its own unless told.
+read_corner_parasitics $eco_signoff_parasitics
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -97,9 +100,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+# Both corners share this session, so the forwarded clock's latency mixes them at the record outputs and shows
+# misses that sign-off, one corner at a time, does not see. Both checks there are left to flow/record_timing.tcl.
+set_false_path -to [get_ports {evt_out_data[*] evt_out_frame}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-# Both corners share this session, so the record outputs' hold relation mixes them in the forwarded clock's
-# latency and shows misses that sign-off, one corner at a time, does not see. Hold is repaired only on request.
 if {$eco_hold_repair} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
@@ -172,8 +176,19 @@ if {[dict size $touched] > 0} {
       break
     }
     puts "antenna round $round: $violations nets"
-    # Jumpers inserted here gave the router non-orthogonal wires (DRT-1010), so only diodes are used.
-    repair_antennas $route_diode -iterations 5 -ratio_margin $route_antenna_margin -diode_only
+    # Jumpers inserted here gave the router non-orthogonal wires (DRT-1010), so only diodes are used. The repair
+    # legalizes its diodes itself, so the routed cells are locked around it to keep them under their wires.
+    set kept {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend kept $inst
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin -diode_only
+    foreach inst $kept {
+      $inst setPlacementStatus PLACED
+    }
     detailed_route {*}$route_args
   }
 }
@@ -211,6 +226,7 @@ foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 5 -format end > $out/setup_$scene.rpt
   report_checks -path_delay min -scenes $scene -group_path_count 5 -format end > $out/hold_$scene.rpt
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_after.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
