@@ -2,15 +2,14 @@ source flow/settings.tcl
 
 foreach {name value} [subst {
   eco_odb build/flow/final/mangabey.odb
-  eco_spef_dir build/signoff/mangabey/parasitics
-  eco_spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
+  eco_spef_dir build/backend/final
+  eco_spef_names {slow slow fast fast}
   eco_threads 8
   eco_out build/flow/eco
   eco_scratch build/backend/eco
   eco_setup_margin 0.05
   eco_hold_margin 0.05
   eco_hold_repair 1
-  eco_signoff_parasitics 0
   eco_antenna_rounds 4
   route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   route_diode sg13g2_antennanp
@@ -50,7 +49,7 @@ dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# parasitics of the last sign-off run, or extracted here when there is none
+# parasitics of the finishing stage, or extracted here once the round is written
 proc read_corner_parasitics {use_signoff} {
   upvar #0 eco_spef_dir folder eco_spef_names names scratch scratch
   upvar #0 extract_rules rules extract_capacitance_scale scales
@@ -59,6 +58,9 @@ proc read_corner_parasitics {use_signoff} {
     if {![file exists $folder/$name.spef]} {
       set found 0
     }
+  }
+  if {$use_signoff && !$found} {
+    utl::error FLW 604 "no parasitics for this database in $folder"
   }
   if {$found} {
     dict for {corner name} $names {
@@ -82,8 +84,9 @@ proc read_corner_parasitics {use_signoff} {
   }
 }
 
-# The sign-off folder can hold an earlier database's parasitics, so the round extracts its own unless told.
-read_corner_parasitics $eco_signoff_parasitics
+# The round reads the finishing stage's parasitics of this database. Extracted in this session before routing,
+# the router's patches were lost and the first detailed route of eco-3 ended with 562,315 markers.
+read_corner_parasitics 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.rpt
 report_worst_slack -max
 report_worst_slack -min
