@@ -286,4 +286,4 @@ The RTL is frozen at ``7ffb5da``, the commit of ``place-5``. Every later commit 
 Hand-off views
 --------------
 
-``make views SIGNOFF_STAGE=final`` on the database of ``signoff-2`` (and earlier of ``signoff-1``) wrote the GDS, the LEF abstract, the final netlist, the func SDC and the constraints of every mode, and a Liberty model and SPEF for each of the slow, typical and fast corners, each corner in its own session (50 to 57 s each on ``signoff-2``), with the sensor's views beside them under ``build/views/``. The models were read back only by the session that wrote them; no block above uses them yet.
+``make views SIGNOFF_STAGE=final`` on the database of ``signoff-3`` (and earlier of ``signoff-2`` and ``signoff-1``) wrote the GDS, the LEF abstract, the final netlist, the func SDC and the constraints of every mode, and a Liberty model and SPEF for each of the slow, typical and fast corners, each corner in its own session (71 to 86 s each on ``signoff-3``, beside a CI run), with the sensor's views beside them under ``build/views/``. The models were read back only by the session that wrote them; no block above uses them yet.

@@ -44,7 +44,7 @@ make ci
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
 
-A clean clone with an empty HOME passed all five steps at `7b69796` and `2d4dca9` (16 and 13 minutes), and at `2a51efe` (17 minutes, beside a routing run).
+A clean clone with an empty HOME passed all five steps at `7b69796` and `2d4dca9` (16 and 13 minutes), at `2a51efe` (17 minutes, beside a routing run) and at `109a897` (16 minutes).
 
 `make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It takes about three hours on 15 cores and runs outside CI. The ECO stage (`make eco`, then `make signoff SIGNOFF_STAGE=eco`) repairs the routed database, in about an hour a round. `make views` writes the hand-off views.
 
