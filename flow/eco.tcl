@@ -1,5 +1,9 @@
 source flow/settings.tcl
 
+# A variable set before this script is sourced wins over its default here (flow/eco2.tcl sets the second round's).
+# The setup margin is 0.3 ns: in eco-3 a path with at least 0.05 ns in the session ended at -0.23 ns once the round's
+# 2,894 nets were routed again and extracted, a loss of 0.28 ns. The slew and capacitance margins follow the routing
+# stage's, since two buffers that eco-3 placed ended over the capacitance limit once their wires were extracted.
 foreach {name value} [subst {
   eco_odb build/flow/final/mangabey.odb
   eco_spef_dir build/backend/final
@@ -7,8 +11,14 @@ foreach {name value} [subst {
   eco_threads 8
   eco_out build/flow/eco
   eco_scratch build/backend/eco
-  eco_setup_margin 0.05
+  eco_setup_margin 0.3
   eco_hold_margin 0.05
+  eco_slew_margin 20
+  eco_cap_margin 20
+  eco_free_test_ports {scan_en test_mode}
+  eco_reset_net rst_n_core
+  eco_reset_delay_insts u_core.u_ring_reset/*
+  eco_reset_delay_cell sg13g2_dlygate4sd3_1
   eco_hold_repair 1
   eco_antenna_rounds 4
   route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
@@ -102,11 +112,50 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# Removal from rst_n at the ring reset synchronizer missed by 0.09 ns in shift and capture at the slow corner
+# (signoff-3), and by 0.12 ns after the round eco-3: rst_n reaches its two flops straight from the pad, while the
+# test clock reaches them through the ring_clk tree. A delay cell (0.64 ns at the slow corner on the tree's
+# estimate) drives their reset pins alone. Recovery has the tester's 40 ns period in those modes, and the func
+# bound on rst_n (8.51 ns) keeps over 7 ns of slack. A later round finds the cell and leaves it.
+set reset_delay_done 0
+foreach inst [$block getInsts] {
+  if {[string match "*eco_reset_delay*" [$inst getName]]} {
+    set reset_delay_done 1
+  }
+}
+if {!$reset_delay_done && $eco_reset_delay_cell ne ""} {
+  set reset_loads {}
+  foreach iterm [[$block findNet $eco_reset_net] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match $eco_reset_delay_insts [$inst getName]] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend reset_loads {*}[get_pins "[$inst getName]/RESET_B"]
+    }
+  }
+  if {[llength $reset_loads] == 0} {
+    utl::error FLW 605 "no reset pin of $eco_reset_delay_insts on $eco_reset_net"
+  }
+  insert_buffer -buffer_cell $eco_reset_delay_cell -load_pins $reset_loads \
+    -buffer_name eco_reset_delay -net_name eco_reset_delayed
+  puts "eco: $eco_reset_delay_cell ahead of [llength $reset_loads] reset pins"
+}
+report_checks -path_delay max -from [get_ports rst_n] -scenes slow -format end
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # Both corners share this session, so the forwarded clock's latency mixes them at the record outputs and shows
 # misses that sign-off, one corner at a time, does not see. Both checks there are left to flow/record_timing.tcl.
 set_false_path -to [get_ports {evt_out_data[*] evt_out_frame}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# The func constraints hold scan_en and test_mode by case analysis, so the repair above leaves their trees alone,
+# and eco-3 left the scan_en tree at 2.94 ns against the 2.51 ns slew limit. Freed, they get an electrical repair of
+# their own. The trees were buffered before global routing, so each of their nets is small here; the stall of
+# route-4, where repair_design met the whole unbuffered scan_en net under incremental routing, is not expected.
+if {[llength $eco_free_test_ports] > 0} {
+  set free_ports [get_ports $eco_free_test_ports]
+  unset_case_analysis $free_ports
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set_case_analysis 0 $free_ports
+}
 if {$eco_hold_repair} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }

@@ -1,0 +1,7 @@
+# The second repair round: the same edits as flow/eco.tcl on the first round's database, with the parasitics that
+# the first round extracted after writing it.
+set eco_odb build/flow/eco/mangabey.odb
+set eco_spef_dir build/backend/eco
+set eco_out build/flow/eco2
+set eco_scratch build/backend/eco2
+source flow/eco.tcl
