@@ -16,7 +16,6 @@ foreach {name value} [subst {
   eco_slew_margin 20
   eco_cap_margin 20
   eco_free_test_ports {scan_en test_mode}
-  eco_reset_net rst_n_core
   eco_reset_delay_insts u_core.u_ring_reset/*
   eco_reset_delay_cell sg13g2_dlygate4sd3_1
   eco_hold_repair 1
@@ -114,7 +113,7 @@ remove_fillers
 global_route -start_incremental
 
 # Removal from rst_n at the ring reset synchronizer missed by 0.09 ns in shift and capture at the slow corner
-# (signoff-3), and by 0.12 ns after the round eco-3: rst_n reaches its two flops straight from the pad, while the
+# (signoff-3), and by 0.12 ns after the round eco-3: rst_n reaches its two flops through one buffer from the pad, while the
 # test clock reaches them through the ring_clk tree. A delay cell (0.64 ns at the slow corner on the tree's
 # estimate) drives their reset pins alone. Recovery has the tester's 40 ns period in those modes, and the func
 # bound on rst_n (8.51 ns) keeps over 7 ns of slack. A later round finds the cell and leaves it.
@@ -125,15 +124,18 @@ foreach inst [$block getInsts] {
   }
 }
 if {!$reset_delay_done && $eco_reset_delay_cell ne ""} {
+  # The synchronizer's reset pins share one net, whatever buffers the earlier repairs put ahead of it.
   set reset_loads {}
-  foreach iterm [[$block findNet $eco_reset_net] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match $eco_reset_delay_insts [$inst getName]] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+  set reset_nets {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {[string match $eco_reset_delay_insts [$inst getName]] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend reset_loads {*}[get_pins "[$inst getName]/RESET_B"]
+      lappend reset_nets [[$iterm getNet] getName]
     }
   }
-  if {[llength $reset_loads] == 0} {
-    utl::error FLW 605 "no reset pin of $eco_reset_delay_insts on $eco_reset_net"
+  if {[llength $reset_loads] == 0 || [llength [lsort -unique $reset_nets]] != 1} {
+    utl::error FLW 605 "reset pins of $eco_reset_delay_insts: [llength $reset_loads] on nets [lsort -unique $reset_nets]"
   }
   insert_buffer -buffer_cell $eco_reset_delay_cell -load_pins $reset_loads \
     -buffer_name eco_reset_delay -net_name eco_reset_delayed

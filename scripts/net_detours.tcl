@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
 set routed 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -36,7 +37,22 @@ foreach net [$block getNets] {
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   set hpwl [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
-  set length [expr {double([$wire getLength]) / $dbu}]
+  # routed length: the sum of the steps between successive points of each path in the wire
+  set length 0
+  set last {}
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne {}} {
+        incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    }
+  }
+  set length [expr {double($length) / $dbu}]
   set guide 0.0
   foreach g [$net getGuides] {
     set box [$g getBox]
