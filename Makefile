@@ -110,8 +110,9 @@ ci-floorplan: $(BUILD)/place/mangabey.odb
 clean:
 	rm -rf $(BUILD)
 
-# the routed stage that sign-off judges: final, or eco for the database after a repair round (run eco-1)
-SIGNOFF_STAGE ?= final
+# the routed stage that sign-off judges: eco2, after two repair rounds on the routed database (final and eco
+# name the earlier stages)
+SIGNOFF_STAGE ?= eco2
 export SIGNOFF_STAGE
 
 # clock tree, routing and the later stages

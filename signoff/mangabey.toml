@@ -2,9 +2,9 @@ include = "signoff/mangabey.limits.toml"
 design = "design.json"
 patience = 3
 
-# the routed stage to judge: final, or eco after a repair round on it
+# the routed stage to judge: eco2, the second repair round on the routed database; final or eco for the earlier ones
 [vars]
-stage = "final"
+stage = "eco2"
 
 [files]
 synth = "build/flow/synth/mangabey.v"
