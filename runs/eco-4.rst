@@ -16,8 +16,8 @@ After the round the own extraction read setup -0.52 ns (TNS -2.28 ns) at ``u_int
 
 The second round (``eco-5``) has the placement estimate as the source of parasitics for changed nets, with the extracted files read over it.
 
-Sign-off on this database
--------------------------
+Sign-off on this database (signoff-4)
+----------------------------------------
 
 ``taskset -c 8-13 signoff run signoff/mangabey.toml -D stage=eco -j 6 --record --out build/signoff/eco-4``, after ``flow/gds.py`` wrote its GDS (1,574 s on one core). Lines from the tool::
 

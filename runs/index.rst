@@ -249,16 +249,61 @@ One row for each run that decided something. Timing is at the slow corner with t
      -
      - 0 router markers, 0 antenna violations
      -
+   * - ``route-5``
+     - ``46d16c9`` (flow of ``a7ba017``), new machine
+     - synthesis to finishing rebuilt from the committed files
+     - -1.41 (extracted)
+     - -11.19
+     - as ``route-4``
+     - 0
+     - 0 router markers
+     - every figure as ``cts-5`` and ``route-4``
+   * - ``eco-4``
+     - ``b222ca0`` on ``route-5``
+     - first repair round: reset delay cell, test nets freed, 0.3 ns setup margin
+     - -0.52 (own extraction)
+     - -2.28
+     - +0.07
+     -
+     - 0 router markers, 0 antenna violations
+     - 54 new or resized cells
+   * - ``signoff-4``
+     - ``b222ca0``
+     - whole sign-off on ``eco-4``
+     - -0.515 (func, slow)
+     - -2.278
+     - hold and removal met in every mode and corner
+     - 0
+     - clean; LVS clean
+     - 45,574 / 883,720 (final)
+   * - ``eco-5``
+     - ``e18390c`` on ``eco-4``
+     - second repair round, placement estimate for changed nets
+     - +0.02 (own extraction)
+     - 0.00
+     - +0.06
+     -
+     - 0 router markers, 0 antenna violations
+     - 31 new or resized cells
+   * - ``signoff-5``
+     - ``e18390c`` (judged stage set at ``b66686d``)
+     - whole sign-off on ``eco-5``
+     - +0.021 (met in every mode and corner)
+     - 0
+     - +0.065; removal met
+     - 0
+     - clean; LVS clean
+     - 45,574 / 884,368 (final)
 
 The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` and ``7b69796`` (CI) and in ``signoff-1`` and ``signoff-2`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
 
-The routed database of the current flow is that of ``route-4``; the whole sign-off ran on it as ``signoff-3`` (``runs/signoff-3.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). The ECO round ``eco-3`` repaired that database and was judged by the sign-off's timing and electrical checks alone. The earlier databases of ``route-3`` and ``route-2`` were judged by ``signoff-2`` and ``signoff-1``.
+The routed database of the current flow is that of ``eco-5``: ``route-5`` (the rebuild of ``route-4``) and the two repair rounds ``eco-4`` and ``eco-5``. The whole sign-off ran on the first round as ``signoff-4`` and on the second as ``signoff-5`` (``runs/signoff-5.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
 
 ``drc-2`` streamed the same database again with the gap fill of ``cb3c6e1`` (2 um squares first, and Metal1 too) and ran the decks alone (1,830 s): front end, back end and wells clean, the Metal1 window of ``signoff-1`` above 25%, and the Metal2 window over the hub at 24.68%::
 
     fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1200.00) in mangabey
 
-The project's own checks on the database of ``route-4`` (``make -k checks SIGNOFF_STAGE=final``, after ``signoff-3``; the figures on ``route-3`` in brackets):
+The project's own checks on the database of ``eco-5`` (``make check-clock check-routing-layers check-current-density check-scan check-four-state SIGNOFF_STAGE=eco2``, after ``signoff-5``; the table below gives the figures on ``route-4``, and ``runs/signoff-5.rst`` those on ``eco-5``, which equal them but for the counts there):
 
 .. list-table::
    :header-rows: 1
