@@ -17,7 +17,9 @@ After the row was removed, ``signoff run signoff/mangabey.toml -D stage=eco2 --o
 
     PASS  slack        63 of 63 items passed, 163 s
     OPEN  electrical   22 of 28 items passed, 163 s
+    OPEN  routing      5 of 6 items passed, 448 s
+    SIGNOFF PARTIAL mangabey (not signed off): 1 passed; open: routing, electrical; not run: lock, design, ...
 
-The ``routing`` check of that run had not finished when this record was written; in the full run above it gave the same ``top_layer`` item as ``signoff-4``.
+With the row gone the slack check passes in full; electrical and routing stay open on their rows.
 
 The project's own checks on this stage (``make check-clock check-routing-layers check-current-density SIGNOFF_STAGE=eco2``, and ``make check-scan check-four-state``) all pass: insertion at most 1.92 ns and skew 0.26 ns (slow), 0.30 ns (typical and fast); every routed wire on Metal2 to Metal5, and the check fails as it must with the top layer lowered to Metal4 (1,922 nets); current density worst 19.0% of the DC limit over 622,260 wires and vias; four chains of 1,522 to 1,523 shifts, every bit through (338 s); four-state clean, idle and active.
