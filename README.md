@@ -44,7 +44,7 @@ make ci
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
 
-A clean clone with an empty HOME passed all five steps at `7b69796` and `2d4dca9` (16 and 13 minutes), at `2a51efe` (17 minutes, beside a routing run), at `109a897` (16 minutes), and on a new machine at `5ebbac5` (11 minutes) and `b66686d` (12 minutes).
+A clean clone with an empty HOME passed all five steps at `7b69796` and `2d4dca9` (16 and 13 minutes), at `2a51efe` (17 minutes, beside a routing run), at `109a897` (16 minutes), and on a new machine at `5ebbac5` (11 minutes), `b66686d` (12 minutes) and `6c788a6` (11 minutes).
 
 `make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It judges the stage `eco2`: routing and finishing (`final`), then two repair rounds on the routed database (`eco`, `eco2`, about an hour each), then the GDS. From a clean build that takes about five hours on 15 cores (`route-5`, `eco-4`, `eco-5`, `signoff-5`), outside CI. `make signoff SIGNOFF_STAGE=final` or `=eco` judges an earlier stage. `make views` writes the hand-off views.
 
