@@ -83,9 +83,9 @@ ci-flow-selftest: $(BUILD)/place/mangabey.odb
 	done
 
 # continuous integration: each step runs even when an earlier one failed, and the tally closes the log
-CI_STEPS := ci-function ci-flow ci-early ci-model ci-floorplan
+CI_STEPS := ci-function ci-flow ci-early ci-model ci-floorplan ci-place-timing
 
-.PHONY: ci ci-function ci-early ci-model ci-floorplan
+.PHONY: ci ci-function ci-early ci-model ci-floorplan ci-place-timing
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -106,6 +106,18 @@ ci-model:
 
 ci-floorplan: $(BUILD)/place/mangabey.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Placed setup at the slow corner with the forwarded clock's own path counted (the placement stage judges every
+# clock as ideal), against the placement target; then once against a target of 0 ns, which it must fail.
+ci-place-timing: $(BUILD)/place/mangabey.odb
+	@mkdir -p $(BUILD)/selftest
+	$(OPENROAD) scripts/place_record_timing.tcl 2>&1 | tee $(BUILD)/place/record_timing.log
+	@if PLACE_SETUP_TARGET=0 PLACE_RECORD_REPORT=$(BUILD)/selftest/place_timing.rpt $(OPENROAD) \
+	    scripts/place_record_timing.tcl > $(BUILD)/selftest/place_timing.log 2>&1; then \
+	  echo "place timing: a target of 0 ns passed"; exit 1; fi
+	@grep -q "FLW-0132" $(BUILD)/selftest/place_timing.log \
+	  || { echo "place timing: a target of 0 ns did not fail on the slack"; exit 1; }
+	@echo "place timing: a target of 0 ns failed on the slack as it must"
 
 clean:
 	rm -rf $(BUILD)

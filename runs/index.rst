@@ -186,6 +186,15 @@ One row for each run that decided something. Timing is at the slow corner with t
      -
      -
      - 45,601 / 1,852,233 (SRAMs included)
+   * - ``place-8``
+     - ``scripts/place_record_timing.tcl``, added with its record, on the placed database of ``route-5`` (that of ``place-7``)
+     - placed timing, forwarded clock propagated, core clock ideal
+     - -0.201 (design); +3.330 (record outputs)
+     -
+     - +3.145 (record outputs)
+     -
+     -
+     -
    * - ``cts-4``
      - ``7b69796``
      - clock tree and repair, slow estimates scaled 1.25

@@ -15,7 +15,7 @@ The specification is in `doc/`: the interface (`doc/interface.rst`), the plan wi
 | throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload` |
 | cells | about 32,000 | 45,574 after synthesis, 3 contexts | `signoff-5` |
 | starting utilization | 52% | 52.2% | `place-7` |
-| setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.201 ns on clk paths; -0.721 ns at the record outputs, whose forwarded clock is ideal before the tree | `place-7` |
+| setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.201 ns, with the forwarded clock's path counted (record outputs +3.330 ns); with every clock ideal the record outputs read -0.721 ns | `place-8` (`place-7`) |
 | setup, routed and extracted, every mode and corner | slack at least 0 | met in every mode and at every corner (-1.41 ns on the routed database before the repair rounds, `signoff-3`; -0.515 ns after the first, `signoff-4`) | `signoff-5` |
 | hold, routed and extracted, every mode and corner | slack at least 0 | met in every mode and at every corner, removal from `rst_n` included | `signoff-4`, `signoff-5` |
 | slew, capacitance and fanout | Liberty's limits | at the slow corner in every mode 2 pins over the slew limit (2.88 ns against 2.51 ns, one two-pin net from an `xnor2_1` in the interpolator) and 1 over the capacitance limit (`table_addr[4]` register output, 651 fF against 600 fF); typical and fast corners met; no fanout miss | `signoff-5` |
@@ -43,6 +43,7 @@ make ci
 | `ci-early` | `signoff run signoff/mangabey.toml --early` on the placed database |
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
+| `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of -0.43 ns, then once against 0 ns, which it must fail |
 
 A clean clone with an empty HOME passed all five steps at `7b69796` and `2d4dca9` (16 and 13 minutes), at `2a51efe` (17 minutes, beside a routing run), at `109a897` (16 minutes), and on a new machine at `5ebbac5` (11 minutes), `b66686d` (12 minutes) and `6c788a6` (11 minutes).
 
@@ -78,7 +79,7 @@ Closed:
 - Self-checking top-level testbench of ten runs, all passing, with mutants and coverage above their bars.
 - Constraints for the modes `func`, `shift` and `capture`.
 - Flow from synthesis to GDS: scan chains stitched by location, the designed clock trunk and H-tree with shift-mode hold repair, electrical and timing repair at global route, routing on Metal2 to Metal5 with antenna repair, fill cells, seal ring and fill in the GDS.
-- Placed timing of the core clock meets its target (`place-7`).
+- Placed timing meets its target (-0.201 ns against -0.43 ns) once the forwarded clock's own path is counted at placement (`place-8`, CI step `ci-place-timing`); with every clock ideal, the record outputs read -0.721 ns (`place-7`).
 - DC current density passes on `signoff-5` (`make check-current-density`): worst 19.0% of the limit over 622,260 wires and vias; the segments inside cells' and macros' own supply pins are left out with their count, because the IR model feeds that metal at the pins' centres.
 - The record outputs and the `evt_out_clk` port meet setup and hold in every mode and at every corner (`signoff-2`, `signoff-3`).
 - Hold is met in every mode and at every corner, the SRAM inputs and the scan input hops included (`signoff-3`), with a 0.1 ns hold margin at global route and the tester's inputs repaired 0.3 ns early in shift (`cts-5`, `route-4`).
@@ -92,6 +93,5 @@ Open (each stands in `signoff/pending` with its figure):
 - At the slow corner, in every mode, 2 pins break the slew limit and 1 the capacitance limit (`signoff-5`). The slew pins are one two-pin net in the interpolator, driven by an `xnor2_1` (no larger cell), whose global route is 1,062 um for pins 414 um apart: 2.88 ns against 2.51 ns. The capacitance pin is the `table_addr[4]` register output, 651 fF against 600 fF, on a net the global router took round the SRAM rows. The repair rounds judge such nets by their placement estimate and leave them alone.
 - The global router sends some nets round the SRAM rows. No floorplan or routing change against it was tried, so the routed database still has them, and the repair rounds buffer around them.
 - The `routing` check counts the bond pads on TopMetal2 as signal routing (a `tool:` row); `make check-routing-layers` stands in and passes.
-- At placement the record output ports read -0.721 ns, because the forwarded clock is ideal before the tree (row `place_timing`); after the tree they meet.
 - The synthesized size, 45,574 cells, is above the planned 32,000, and the locked size limit of 64,000 misstates the plan (row `spec:cells`).
 - The scan capture check counts unknown bits only; it has no expected capture values (no ATPG patterns), and the 512 flops fed by SRAM read data are not judged after capture.
