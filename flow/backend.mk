@@ -4,7 +4,7 @@ OPENROAD_BACKEND := taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads 
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 
-.PHONY: cts route finish gds eco eco-gds eco2 eco2-gds views
+.PHONY: cts route finish gds eco eco-gds eco2 eco2-gds eco3 eco3-gds views
 cts: $(BUILD)/cts/mangabey.odb
 route: $(BUILD)/route/mangabey.odb
 finish: $(BUILD)/final/mangabey.odb
@@ -13,6 +13,8 @@ eco: $(BUILD)/eco/mangabey.odb
 eco-gds: $(BUILD)/eco/mangabey.gds
 eco2: $(BUILD)/eco2/mangabey.odb
 eco2-gds: $(BUILD)/eco2/mangabey.gds
+eco3: $(BUILD)/eco3/mangabey.odb
+eco3-gds: $(BUILD)/eco3/mangabey.gds
 views: $(VIEWS)/mangabey.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mangabey_$(corner).lib) $(VIEWS)/mangabey.gds
 
 $(BUILD)/cts/inputs.sha256: FORCE flow/cts.tcl flow/test_hold.tcl flow/record_timing.tcl flow/settings.tcl $(BUILD)/place/mangabey.odb \
@@ -70,6 +72,19 @@ $(BUILD)/eco2/mangabey.def: $(BUILD)/eco2/mangabey.odb
 
 $(BUILD)/eco2/mangabey.gds: $(BUILD)/eco2/mangabey.def flow/gds.py flow/settings.tcl
 	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco2,gds)
+
+# the third round, on the second round's database and its extraction, with the extracted violators buffered first
+$(BUILD)/eco3/inputs.sha256: FORCE flow/eco3.tcl flow/eco_targets.tcl flow/eco.tcl flow/settings.tcl $(BUILD)/eco2/mangabey.odb \
+    $(FUNC_SDC)
+	$(call stamp,kit route finish extract eco eco3)
+
+$(BUILD)/eco3/mangabey.odb: $(BUILD)/eco3/inputs.sha256
+	$(call timed,$(OPENROAD_BACKEND) flow/eco3.tcl,eco3)
+
+$(BUILD)/eco3/mangabey.def: $(BUILD)/eco3/mangabey.odb
+
+$(BUILD)/eco3/mangabey.gds: $(BUILD)/eco3/mangabey.def flow/gds.py flow/settings.tcl
+	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco3,gds)
 
 # The abstract, netlist and constraints take one session, and each corner's model and parasitics one more.
 # The views come from the signed-off stage, with its GDS, and the sensor's views go with them.
