@@ -122,9 +122,9 @@ ci-place-timing: $(BUILD)/place/mangabey.odb
 clean:
 	rm -rf $(BUILD)
 
-# the routed stage that sign-off judges: eco2, after two repair rounds on the routed database (final and eco
-# name the earlier stages)
-SIGNOFF_STAGE ?= eco2
+# the routed stage that sign-off judges: eco3, after three repair rounds on the routed database (final, eco and
+# eco2 name the earlier stages)
+SIGNOFF_STAGE ?= eco3
 export SIGNOFF_STAGE
 
 # clock tree, routing and the later stages

@@ -41,7 +41,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The timer launches output data on every rising edge of ``clk``, so without an exception the pins show about -3.2 ns. The 10 pF load is above the output pad's own limit.
      - minor
      - Setup multicycle 2 and hold 1 from the enabled output registers to the ports, with a testbench assertion on the output phase. The pads' outside pins are listed under ``[[timing.macro_pin]]``.
-     - output-phase check in every testbench run; sign-off timing of the ``evt_out`` ports in mode ``func`` at every corner (``signoff-5``, ``signoff-3`` and ``signoff-2``: setup and hold met at every corner, after the forwarded clock buffer was upsized and the divider clocked from above the arm node; ``signoff-1`` had hold 0.41 ns short at the slow corner)
+     - output-phase check in every testbench run; sign-off timing of the ``evt_out`` ports in mode ``func`` at every corner (``signoff-6``, ``signoff-5``, ``signoff-3`` and ``signoff-2``: setup and hold met at every corner, after the forwarded clock buffer was upsized and the divider clocked from above the arm node; ``signoff-1`` had hold 0.41 ns short at the slow corner)
    * - R7
      - A step count changed during traffic (4 to 1, or a torn 0) breaks record order or leaves an event without a last step.
      - minor
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The SRAM inputs need 0.85 ns (address) and 1.05 ns (data) of hold at the slow corner, and each macro has 207 tied pins, so delay and tie cells are missing from the count. The flow platform's slow Liberty of the macro gives DOUT a wrong capacitance limit.
      - minor
      - Delay and tie cells are budgeted in the wrapper. The flow reads the kit's own views.
-     - hold slack of the SRAM input paths at every corner: all met in ``signoff-5``, ``signoff-4`` and ``signoff-3``, with a 0.1 ns hold margin at global route; in ``signoff-2`` one data pin was 0.0009 ns short at the fast corner; all met in ``signoff-1``
+     - hold slack of the SRAM input paths at every corner: all met in ``signoff-6``, ``signoff-5``, ``signoff-4`` and ``signoff-3``, with a 0.1 ns hold margin at global route; in ``signoff-2`` one data pin was 0.0009 ns short at the fast corner; all met in ``signoff-1``
    * - R11
      - The top macro row at y 1,651 ends 0.34 um above a 1,842 um core.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A capture pulse (test_mode 1, scan_en 0) is timed in neither mode. A path from a ``clk`` register into a synchronizer on the ``evt_in_clk`` tree, whose mux makes it later than ``clk``, can fail hold in capture.
      - serious
      - A third sign-off mode ``capture`` with test_mode 1, scan_en 0 and ``clk`` at 40 ns on all three trees, without the asynchronous groups, checked for setup and hold at both corners.
-     - sign-off timing in mode ``capture`` at every corner (``signoff-5`` and ``signoff-4``: setup, hold and removal met, the removal from ``rst_n`` after a delay cell that the first repair round puts ahead of the ring reset synchronizer; ``signoff-3``: setup and hold met, the ``evt_out_clk`` port and the scan input hops included; removal 0.09 ns short from ``rst_n`` to the ring reset synchronizer at the slow corner, listed; ``signoff-2`` had one scan input hop 0.08 ns short; ``signoff-1`` had the ``evt_out_clk`` port 0.80 ns short)
+     - sign-off timing in mode ``capture`` at every corner (``signoff-6``, ``signoff-5`` and ``signoff-4``: setup, hold and removal met, the removal from ``rst_n`` after a delay cell that the first repair round puts ahead of the ring reset synchronizer; ``signoff-3``: setup and hold met, the ``evt_out_clk`` port and the scan input hops included; removal 0.09 ns short from ``rst_n`` to the ring reset synchronizer at the slow corner, listed; ``signoff-2`` had one scan input hop 0.08 ns short; ``signoff-1`` had the ``evt_out_clk`` port 0.80 ns short)
    * - S4
      - A falling-edge register at the end of a chain, after rising-edge flops, takes the bit that the flop before it has just captured, so that flop is never seen and never set on its own.
      - serious

@@ -303,16 +303,34 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 0
      - clean; LVS clean
      - 45,574 / 884,368 (final)
+   * - ``eco-6``
+     - ``0ea0cca`` on ``eco-5``
+     - third repair round, extracted violators buffered first
+     - +0.29 (own extraction)
+     - 0.00
+     - +0.07
+     -
+     - 0 router markers, 0 antenna violations
+     - 14 new or resized cells
+   * - ``signoff-6``
+     - ``0ea0cca``
+     - whole sign-off on ``eco-6``
+     - +0.291 (met in every mode and corner)
+     - 0
+     - +0.066; removal met
+     - 0
+     - clean; LVS clean
+     - 45,574 / 884,611 (final)
 
 The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` and ``7b69796`` (CI) and in ``signoff-1`` and ``signoff-2`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
 
-The routed database of the current flow is that of ``eco-5``: ``route-5`` (the rebuild of ``route-4``) and the two repair rounds ``eco-4`` and ``eco-5``. The whole sign-off ran on the first round as ``signoff-4`` and on the second as ``signoff-5`` (``runs/signoff-5.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
+The routed database of the current flow is that of ``eco-6``: ``route-5`` (the rebuild of ``route-4``) and the three repair rounds ``eco-4``, ``eco-5`` and ``eco-6``. The whole sign-off ran on the first round as ``signoff-4``, on the second as ``signoff-5`` and on the third as ``signoff-6`` (``runs/signoff-6.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. ``signoff-6`` ended OPEN with 28 checks passed: only the ``routing`` check's ``top_layer`` item stays open, on its ``tool:`` row. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
 
 ``drc-2`` streamed the same database again with the gap fill of ``cb3c6e1`` (2 um squares first, and Metal1 too) and ran the decks alone (1,830 s): front end, back end and wells clean, the Metal1 window of ``signoff-1`` above 25%, and the Metal2 window over the hub at 24.68%::
 
     fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1200.00) in mangabey
 
-The project's own checks on the database of ``eco-5`` (``make check-clock check-routing-layers check-current-density check-scan check-four-state SIGNOFF_STAGE=eco2``, after ``signoff-5``; the table below gives the figures on ``route-4``, and ``runs/signoff-5.rst`` those on ``eco-5``, which equal them but for the counts there):
+The project's own checks on the database of ``eco-6`` ran in ``make signoff SIGNOFF_STAGE=eco3`` after ``signoff-6``, and all passed; ``runs/signoff-6.rst`` gives their figures. The table below gives the figures on ``route-4``; those on ``eco-5`` and ``eco-6`` equal them but for the counts there:
 
 .. list-table::
    :header-rows: 1
@@ -340,4 +358,4 @@ The RTL is frozen at ``7ffb5da``, the commit of ``place-5``. Every later commit 
 Hand-off views
 --------------
 
-``make views SIGNOFF_STAGE=final`` on the database of ``signoff-3`` (and earlier of ``signoff-2`` and ``signoff-1``) wrote the GDS, the LEF abstract, the final netlist, the func SDC and the constraints of every mode, and a Liberty model and SPEF for each of the slow, typical and fast corners, each corner in its own session (71 to 86 s each on ``signoff-3``, beside a CI run), with the sensor's views beside them under ``build/views/``. The models were read back only by the session that wrote them; no block above uses them yet.
+The sessions of ``make views`` ran by hand on the database of ``eco-6`` (``VIEWS_ODB=build/flow/eco3/mangabey.odb``, 144 s for the four sessions, ``runs/signoff-6.rst``), with its GDS and the sensor's views copied beside them. Before that, ``make views SIGNOFF_STAGE=final`` on the database of ``signoff-3`` (and earlier of ``signoff-2`` and ``signoff-1``) wrote the GDS, the LEF abstract, the final netlist, the func SDC and the constraints of every mode, and a Liberty model and SPEF for each of the slow, typical and fast corners, each corner in its own session (71 to 86 s each on ``signoff-3``, beside a CI run), with the sensor's views beside them under ``build/views/``. The models were read back only by the session that wrote them; no block above uses them yet.

@@ -2,9 +2,9 @@ include = "signoff/mangabey.limits.toml"
 design = "design.json"
 patience = 3
 
-# the routed stage to judge: eco2, the second repair round on the routed database; final or eco for the earlier ones
+# the routed stage to judge: eco3, the third repair round on the routed database; final, eco or eco2 for the earlier ones
 [vars]
-stage = "eco2"
+stage = "eco3"
 
 [files]
 synth = "build/flow/synth/mangabey.v"

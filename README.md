@@ -6,27 +6,27 @@ Mangabey-POS is a 16-channel gamma-camera event positioner on IHP SG13G2. It rec
 
 The specification is in `doc/`: the interface (`doc/interface.rst`), the plan with the arithmetic, schedule, clocking, floorplan and budgets (`doc/plan.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, listed in `runs/index.rst`.
 
-**The design is not signed off.** The whole sign-off has run five times on the routed chip. The latest full run (`signoff-5`, on the database of the second repair round `eco-5`) passed 26 checks and ended SIGNOFF FAIL: its slack items are all met, and the check failed only because the pending row for slack had nothing left to hold. That row is now gone, and the slack check alone passes (`signoff-5b`). Electrical (3 pins at the slow corner) and routing (a `tool:` row) stay open, each with its figure in `signoff/pending`. The figures below come from commit `e18390c` (flow of `eco-5`; `b66686d` sets it as the judged stage) and the runs named beside them, unless a row names another. The RTL was frozen at `7ffb5da`; one later change, named by the sign-off `rtl` check, is in `7b69796`.
+**The design is not signed off.** The whole sign-off has run six times on the routed chip. The latest full run (`signoff-6`, on the database of the third repair round `eco-6`) passed 28 checks and ended SIGNOFF OPEN: timing, electrical, DRC, LVS, IR drop, power, mutants and coverage all pass, and only the `routing` check's `top_layer` item stays open, on a `tool:` row in `signoff/pending` (the check counts the 30 bond pads on TopMetal2 as signal routing). The figures below come from commit `0ea0cca` (flow of `eco-6`) and the runs named beside them, unless a row names another. The RTL was frozen at `7ffb5da`; one later change, named by the sign-off `rtl` check, is in `7b69796`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload` |
-| cells | about 32,000 | 45,574 after synthesis, 3 contexts | `signoff-5` |
+| cells | about 32,000 | 45,574 after synthesis, 3 contexts | `signoff-6` |
 | starting utilization | 52% | 52.2% | `place-7` |
 | setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.201 ns, with the forwarded clock's path counted (record outputs +3.330 ns); with every clock ideal the record outputs read -0.721 ns | `place-8` (`place-7`) |
-| setup, routed and extracted, every mode and corner | slack at least 0 | met in every mode and at every corner (-1.41 ns on the routed database before the repair rounds, `signoff-3`; -0.515 ns after the first, `signoff-4`) | `signoff-5` |
-| hold, routed and extracted, every mode and corner | slack at least 0 | met in every mode and at every corner, removal from `rst_n` included | `signoff-4`, `signoff-5` |
-| slew, capacitance and fanout | Liberty's limits | at the slow corner in every mode 2 pins over the slew limit (2.88 ns against 2.51 ns, one two-pin net from an `xnor2_1` in the interpolator) and 1 over the capacitance limit (`table_addr[4]` register output, 651 fF against 600 fF); typical and fast corners met; no fanout miss | `signoff-5` |
-| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers after routing and after each repair round; no open or short | `route-5`, `eco-5`, `signoff-5` |
-| clock insertion from the `clk` pad | at most 3.5 ns | 1.92 ns at the falling-edge divider, 1.89 ns over rising-edge sinks (slow, routed and extracted) | `make check-clock` on `eco-5` |
-| clock skew | at most 0.6 ns | 0.26 ns (slow), 0.30 ns (typical and fast), the falling-edge divider counted | `make check-clock` on `eco-5` |
-| static IR drop | at most 3% per rail | 0.30% on the worst rail (VDD) | `signoff-5` |
-| power, sustained workload | | 63.76 mW (typical corner) | `signoff-5` |
-| DRC, LVS, seal ring and fill | clean | DRC clean, density windows included; LVS clean (26 of 26); extra rule decks not run | `signoff-5` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff-5`, CI `ci-function` at `b66686d` |
-| RTL coverage | 90% of lines and branches | 100%, 100% | `signoff-5`, CI `ci-function` at `b66686d` |
+| setup, routed and extracted, every mode and corner | slack at least 0 | +0.291 ns, met in every mode and at every corner (-1.41 ns on the routed database before the repair rounds, `signoff-3`; -0.515 ns after the first, `signoff-4`; +0.021 ns after the second, `signoff-5`) | `signoff-6` |
+| hold, routed and extracted, every mode and corner | slack at least 0 | +0.066 ns, met in every mode and at every corner, removal from `rst_n` included | `signoff-6` |
+| slew, capacitance and fanout | Liberty's limits | met in every mode and at every corner (28 of 28 items); `signoff-5` had 2 slew pins and 1 capacitance pin over at the slow corner | `signoff-6` |
+| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers after routing and after each repair round; no open or short | `route-5`, `eco-6`, `signoff-6` |
+| clock insertion from the `clk` pad | at most 3.5 ns | 1.92 ns at the falling-edge divider, 1.89 ns over rising-edge sinks (slow, routed and extracted) | `make check-clock` on `eco-6` (`signoff-6`) |
+| clock skew | at most 0.6 ns | 0.26 ns (slow), 0.30 ns (typical and fast), the falling-edge divider counted | `make check-clock` on `eco-6` (`signoff-6`) |
+| static IR drop | at most 3% per rail | 0.30% on the worst rail (VDD) | `signoff-6` |
+| power, sustained workload | | 63.76 mW (typical corner) | `signoff-6` |
+| DRC, LVS, seal ring and fill | clean | DRC clean, density windows included; LVS clean (26 of 26); extra rule decks not run | `signoff-6` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff-6`, CI `ci-function` at `b66686d` |
+| RTL coverage | 90% of lines and branches | 100%, 100% | `signoff-6`, CI `ci-function` at `b66686d` |
 
 ## Test command
 
@@ -47,7 +47,7 @@ make ci
 
 A clean clone with an empty HOME passed all five steps at `7b69796` and `2d4dca9` (16 and 13 minutes), at `2a51efe` (17 minutes, beside a routing run), at `109a897` (16 minutes), and on a new machine at `5ebbac5` (11 minutes), `b66686d` (12 minutes) and `6c788a6` (11 minutes).
 
-`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It judges the stage `eco2`: routing and finishing (`final`), then two repair rounds on the routed database (`eco`, `eco2`, about an hour each), then the GDS. From a clean build that takes about five hours on 15 cores (`route-5`, `eco-4`, `eco-5`, `signoff-5`), outside CI. `make signoff SIGNOFF_STAGE=final` or `=eco` judges an earlier stage. `make views` writes the hand-off views.
+`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It judges the stage `eco3`: routing and finishing (`final`), then three repair rounds on the routed database (`eco` and `eco2`, about an hour each, and `eco3`, 24 minutes), then the GDS. From a clean build that takes about five and a half hours on 15 cores (`route-5`, `eco-4`, `eco-5`, `eco-6`, `signoff-6`), outside CI. `make signoff SIGNOFF_STAGE=final`, `=eco` or `=eco2` judges an earlier stage. `make views` writes the hand-off views.
 
 | own check | what it judges | seen to fail on |
 |---|---|---|
@@ -80,18 +80,19 @@ Closed:
 - Constraints for the modes `func`, `shift` and `capture`.
 - Flow from synthesis to GDS: scan chains stitched by location, the designed clock trunk and H-tree with shift-mode hold repair, electrical and timing repair at global route, routing on Metal2 to Metal5 with antenna repair, fill cells, seal ring and fill in the GDS.
 - Placed timing meets its target (-0.201 ns against -0.43 ns) once the forwarded clock's own path is counted at placement (`place-8`, CI step `ci-place-timing`); with every clock ideal, the record outputs read -0.721 ns (`place-7`).
-- DC current density passes on `signoff-5` (`make check-current-density`): worst 19.0% of the limit over 622,260 wires and vias; the segments inside cells' and macros' own supply pins are left out with their count, because the IR model feeds that metal at the pins' centres.
+- DC current density passes on `signoff-6` (`make check-current-density`): worst 19.0% of the limit over 622,400 wires and vias; the segments inside cells' and macros' own supply pins are left out with their count, because the IR model feeds that metal at the pins' centres.
 - The record outputs and the `evt_out_clk` port meet setup and hold in every mode and at every corner (`signoff-2`, `signoff-3`).
 - Hold is met in every mode and at every corner, the SRAM inputs and the scan input hops included (`signoff-3`), with a 0.1 ns hold margin at global route and the tester's inputs repaired 0.3 ns early in shift (`cts-5`, `route-4`).
 - The slow corner's wire estimates per layer come from a fit of the sign-off extraction (`scripts/fit_wire_cap.py`): Metal5 carries 2.24 times the kit's figure (`cts-5`).
 - The ECO stage finishes a round on the routed database (`eco-3`, 62 minutes, 0 router markers, 0 antenna violations). It reads the finishing stage's parasitics, because an extraction in its own session drops the router's patches.
-- Routed timing: setup, hold and removal meet in every mode and at every corner after the two repair rounds (`signoff-5`). The first round (`eco-4`) puts a delay cell ahead of the ring reset synchronizer's reset pins, which closed the removal miss of `signoff-3`. It also repairs the `scan_en` and `test_mode` trees with case analysis lifted. The second round (`eco-5`) repairs on the first round's extraction, with a placement estimate for the nets it changes.
+- Routed timing: setup, hold and removal meet in every mode and at every corner after the repair rounds (`signoff-5`, and `signoff-6` with setup +0.291 ns and hold +0.066 ns). The first round (`eco-4`) puts a delay cell ahead of the ring reset synchronizer's reset pins, which closed the removal miss of `signoff-3`. It also repairs the `scan_en` and `test_mode` trees with case analysis lifted. The second round (`eco-5`) repairs on the first round's extraction, with a placement estimate for the nets it changes.
 - The long step scheduler and table address nets of `route-4` are the global router's detours round the SRAM rows, which the detailed router followed (`route-5`, `scripts/net_detours.tcl`). `route-4` had put them down to the detailed router.
+- Slew, capacitance and fanout meet in every mode and at every corner (`signoff-6`). The third repair round (`eco-6`, `flow/eco3.tcl`) puts a buffer beside each core cell whose net misses a limit in the extraction, because the repairs judge each net by its placement and did not see the two detoured nets that `signoff-5` left.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- At the slow corner, in every mode, 2 pins break the slew limit and 1 the capacitance limit (`signoff-5`). The slew pins are one two-pin net in the interpolator, driven by an `xnor2_1` (no larger cell), whose global route is 1,062 um for pins 414 um apart: 2.88 ns against 2.51 ns. The capacitance pin is the `table_addr[4]` register output, 651 fF against 600 fF, on a net the global router took round the SRAM rows. The repair rounds judge such nets by their placement estimate and leave them alone.
 - The global router sends some nets round the SRAM rows. No floorplan or routing change against it was tried, so the routed database still has them, and the repair rounds buffer around them.
+- Antenna diodes that an earlier repair placed along a net's old route stay on the net when a later repair splits it, so some of the repair rounds' buffers drive wires 600 um out to diodes alone (`eco-6`, `scripts/net_pins.tcl`). These nets pass the electrical check; removing such diodes before a round routes again was not tried.
 - The `routing` check counts the bond pads on TopMetal2 as signal routing (a `tool:` row); `make check-routing-layers` stands in and passes.
 - The synthesized size, 45,574 cells, is above the planned 32,000, and the locked size limit of 64,000 misstates the plan (row `spec:cells`).
 - The scan capture check counts unknown bits only; it has no expected capture values (no ATPG patterns), and the 512 flops fed by SRAM read data are not judged after capture.
