@@ -22,4 +22,4 @@ After the row was removed, ``signoff run signoff/mangabey.toml -D stage=eco2 --o
 
 With the row gone the slack check passes in full; electrical and routing stay open on their rows.
 
-The project's own checks on this stage (``make check-clock check-routing-layers check-current-density SIGNOFF_STAGE=eco2``, and ``make check-scan check-four-state``) all pass: insertion at most 1.92 ns and skew 0.26 ns (slow), 0.30 ns (typical and fast); every routed wire on Metal2 to Metal5, and the check fails as it must with the top layer lowered to Metal4 (1,922 nets); current density worst 19.0% of the DC limit over 622,260 wires and vias; four chains of 1,522 to 1,523 shifts, every bit through (338 s); four-state clean, idle and active.
+The project's own checks (``make check-clock check-routing-layers check-current-density SIGNOFF_STAGE=eco2`` on this stage, and ``make check-scan check-four-state``, of which ``check-scan`` judged the placed netlist) all pass: insertion at most 1.92 ns and skew 0.26 ns (slow), 0.30 ns (typical and fast); every routed wire on Metal2 to Metal5, and the check fails as it must with the top layer lowered to Metal4 (1,922 nets); current density worst 19.0% of the DC limit over 622,260 wires and vias; four chains of 1,522 to 1,523 shifts, every bit through (338 s); four-state clean, idle and active.

@@ -17,7 +17,7 @@ Every check passed but ``routing``, whose one open item is the ``top_layer`` cou
 - Mutants 93.3% (28 of 30, 2 others proved equivalent) and 95.0% in control (19 of 20, 3 proved equivalent, 1 set aside). The survivors are those listed in ``runs/index.rst``: the solver's ``!waiting`` term in ``seed_start`` (``rtl/newton_solver.sv`` line 111), the context store's ``waiting`` set (``rtl/context_store.sv`` line 175), and the step scheduler's ``step_active`` reset.
 - Coverage 100% of 953 lines and 386 branches. ``rtl``: 7 of 7, with 255 of 20,683 compare points resting on 20,000 random cycles (a note of the check, not a full proof). Antenna, parasitics, crossings, equivalence, gate-level simulation, power grid, placement, macros, corners, constraint checks, size, structure, bench and lock passed.
 
-The project's own checks (``make checks`` in the same command) all passed on ``eco3``:
+The project's own checks (``make checks`` in the same command) all passed. ``check-scan`` then judged the placed netlist, as it always had; it has judged the routed netlist of this stage too only since ``scan-2``. The other checks judged ``eco3``:
 
 ::
 

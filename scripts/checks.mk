@@ -1,13 +1,25 @@
-.PHONY: checks check-scan check-four-state check-clock check-current-density check-routing-layers
+.PHONY: checks check-scan check-scan-placed check-scan-routed check-four-state check-clock check-current-density check-routing-layers
 
 CHECKS := build/checks
 SIGNOFF_OUT ?= build/signoff/mangabey
 
 checks: check-scan check-four-state check-clock check-current-density check-routing-layers
 
-check-scan: $(BUILD)/place/mangabey.odb
+# The placed netlist, made before the clock tree and the repairs, gives the expected capture of the routed one.
+# Both keep the chain report of placement, because no later stage restitches the chains.
+SCAN_CHECKS := $(CHECKS)/scan
+
+check-scan: check-scan-placed check-scan-routed
+	python3 scripts/scan_capture_compare.py $(SCAN_CHECKS)/place/capture.txt \
+	  $(SCAN_CHECKS)/$(SIGNOFF_STAGE)/capture.txt 2>&1 | tee $(CHECKS)/scan_compare.log
+
+check-scan-placed: $(BUILD)/place/mangabey.odb
 	@mkdir -p $(CHECKS)
-	scripts/scan_shift_sim.sh 2>&1 | tee $(CHECKS)/scan.log
+	SCAN_DB=$< SCAN_WORK=$(SCAN_CHECKS) scripts/scan_shift_sim.sh 2>&1 | tee $(CHECKS)/scan.log
+
+check-scan-routed: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.odb
+	@mkdir -p $(CHECKS)
+	SCAN_DB=$< SCAN_WORK=$(SCAN_CHECKS) scripts/scan_shift_sim.sh 2>&1 | tee $(CHECKS)/scan_routed.log
 
 check-four-state:
 	@mkdir -p $(CHECKS)

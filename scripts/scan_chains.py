@@ -39,9 +39,30 @@ def is_flop(cell):
     return cell.startswith("sg13g2_sdf")
 
 
+# hold repair adds delay cells, which pass data as buffers do
+def is_buffer(cell):
+    return cell.startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+
+
+def source(cells, drivers, net):
+    driver = drivers.get(net)
+    while driver is not None and is_buffer(cells[driver[0]][0]):
+        driver = drivers.get(cells[driver[0]][1]["A"])
+    return driver
+
+
+def buffers_before(cells, drivers, net):
+    count = 0
+    driver = drivers.get(net)
+    while driver is not None and is_buffer(cells[driver[0]][0]):
+        count += 1
+        driver = drivers.get(cells[driver[0]][1]["A"])
+    return count
+
+
+# the clock tree puts buffers between the inverter and a falling-edge flop
 def falling(cells, drivers, name):
-    clock = cells[name][1].get("CLK")
-    driver = drivers.get(clock)
+    driver = source(cells, drivers, cells[name][1].get("CLK"))
     return driver is not None and cells[driver[0]][0].startswith("sg13g2_inv")
 
 
@@ -49,14 +70,14 @@ def reads_memory(cells, drivers, memory_outputs, name):
     net = cells[name][1].get("D")
     while net not in memory_outputs:
         driver = drivers.get(net)
-        if driver is None or not cells[driver[0]][0].startswith("sg13g2_buf"):
+        if driver is None or not is_buffer(cells[driver[0]][0]):
             return False
         net = cells[driver[0]][1]["A"]
     return True
 
 
 def next_stage(cells, sinks, net, mux):
-    # scan data may pass repair buffers between two flops
+    # scan data may pass repair buffers and hold delay cells between two flops
     found = []
     pending = [net]
     seen = set()
@@ -71,7 +92,7 @@ def next_stage(cells, sinks, net, mux):
                 found.append(name)
             elif name == mux and pin == "A1":
                 found.append(name)
-            elif cell.startswith("sg13g2_buf"):
+            elif is_buffer(cell) and pin == "A":
                 pending.append(cells[name][1]["X"])
     return found
 
@@ -87,11 +108,12 @@ def trace(cells, sinks, chain):
         found = next_stage(cells, sinks, net, mux)
         if len(found) != 1:
             where = members[-1] if members else pad
-            raise ValueError(f"chain {chain}: {len(found)} scan successors after {where}: {' '.join(found[:4])}")
+            listed = f": {' '.join(found[:4])}" if found else ""
+            raise ValueError(f"chain {chain} does not trace: {len(found)} scan successors after {where}{listed}")
         if found[0] == mux:
             return members
         if found[0] in members or len(members) > len(cells):
-            raise ValueError(f"chain {chain}: loop at {found[0]}")
+            raise ValueError(f"chain {chain} does not trace: loop at {found[0]}")
         members.append(found[0])
         net = cells[found[0]][1]["Q"]
 
@@ -113,6 +135,7 @@ def main():
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--capture-mask", required=True)
+    parser.add_argument("--unload-names", required=True)
     arguments = parser.parse_args()
 
     cells, sinks, drivers, memory_outputs = read_netlist(arguments.netlist)
@@ -124,6 +147,7 @@ def main():
     divider_chain = -1
     mask = defaultdict(int)
     masked = 0
+    unload_order = {}
 
     for chain in range(arguments.chains):
         try:
@@ -146,10 +170,14 @@ def main():
         if expected is None or expected[0] != len(members) or tuple(name.replace("\\", "") for name in expected[1:]) != ends:
             problems.append(f"chain {chain}: {len(members)} flops from {ends[0]} to {ends[1]} traced, the chain report has {expected}")
         print(f"chain {chain}: {len(members)} flops ({rising} rising edge), first {members[0]}, last {members[-1]}")
+        buffers = buffers_before(cells, drivers, cells[f"u_scan_out_mux_{chain}"][1]["A1"])
+        buffers += sum(buffers_before(cells, drivers, cells[name][1]["SCD"]) for name in members)
+        print(f"chain {chain}: {buffers} buffers and delay cells on the scan path")
         plusargs.append(f"+length{chain}={rising}")
 
         # bit c of the unload comes from the rising-edge flop c places before the scan output
         shifted = [name for name, edge in zip(members, edges) if not edge]
+        unload_order[chain] = [name.lstrip("\\") for name in reversed(shifted)]
         for cycle, name in enumerate(reversed(shifted)):
             if reads_memory(cells, drivers, memory_outputs, name):
                 mask[cycle] |= 1 << chain
@@ -169,6 +197,14 @@ def main():
     with open(arguments.capture_mask, "w") as stream:
         stream.write("".join(f"{mask[cycle]:x}\n" for cycle in range(longest)))
     plusargs.append(f"+capture_mask={arguments.capture_mask}")
+
+    # flop names in the order of the unload, for the capture file
+    with open(arguments.unload_names, "w") as stream:
+        for cycle in range(longest):
+            for chain, names in sorted(unload_order.items()):
+                if cycle < len(names):
+                    stream.write(f"{chain} {cycle} {names[cycle]}\n")
+    plusargs.append(f"+unload_names={arguments.unload_names}")
 
     for problem in problems:
         print(f"error: {problem}")

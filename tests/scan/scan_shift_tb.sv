@@ -61,6 +61,11 @@ module scan_shift_tb;
   logic [CHAINS-1:0] memory_read [MAX_LENGTH];
   string mask_file;
   int mask_stream;
+  string names_file;
+  int names_stream;
+  string capture_file;
+  int capture_stream;
+  int name_errors;
   logic [31:0] lfsr = 32'hACE1_2468;
   int errors [CHAINS];
   int divider_errors;
@@ -92,8 +97,13 @@ module scan_shift_tb;
     logic [CHAINS-1:0] unused_out;
     logic unused_divider;
     logic unloaded_bit;
+    logic held_bit;
     int cycles;
     int value;
+    int name_chain;
+    int name_cycle;
+    string flop;
+    string note;
 
     longest = 0;
     shortest = MAX_LENGTH;
@@ -123,6 +133,22 @@ module scan_shift_tb;
     end
     $fclose(mask_stream);
     $readmemh(mask_file, memory_read, 0, longest - 1);
+
+    // capture result per flop
+    names_stream = 0;
+    if ($value$plusargs("unload_names=%s", names_file))
+      names_stream = $fopen(names_file, "r");
+    if (names_stream == 0) begin
+      $display("FAIL scan shift: no list of flop names in unload order");
+      $finish;
+    end
+    capture_stream = 0;
+    if ($value$plusargs("capture_file=%s", capture_file))
+      capture_stream = $fopen(capture_file, "w");
+    if (capture_stream == 0) begin
+      $display("FAIL scan shift: no capture file to write");
+      $finish;
+    end
 
     // shift
     cycles = longest + EXTRA_CYCLES;
@@ -165,6 +191,7 @@ module scan_shift_tb;
     memory_unknown = 0;
     capture_changed = 0;
     unloaded = 0;
+    name_errors = 0;
     for (int cycle = 0; cycle < longest; cycle++) begin
       shift_cycle('0, 1'b1, seen[cycle], divider_seen[cycle]);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -175,6 +202,20 @@ module scan_shift_tb;
         // Icarus 13 returns 1 from $isunknown of a bit select of an array word even when the bit is known,
         // so the bit is copied first.
         unloaded_bit = seen[cycle][chain];
+        held_bit = loaded[longest + cycle - length[chain]][chain];
+
+        if ($fscanf(names_stream, "%d %d %s", name_chain, name_cycle, flop) != 3 || name_chain != chain ||
+            name_cycle != cycle) begin
+          if (name_errors == 0)
+            $display("capture: the flop names do not follow the unload at chain %0d cycle %0d", chain, cycle);
+          name_errors++;
+          flop = "?";
+        end
+        note = "";
+        if (memory_read[cycle][chain] === 1'b1)
+          note = " masked";
+        $fdisplay(capture_stream, "%s %0d %0d %b %b%s", flop, chain, length[chain] - 1 - cycle, held_bit, unloaded_bit,
+                  note);
         if ($isunknown(unloaded_bit) && memory_read[cycle][chain] === 1'b1) begin
           memory_unknown++;
         end else if ($isunknown(unloaded_bit)) begin
@@ -186,14 +227,18 @@ module scan_shift_tb;
         end
       end
     end
+    $fdisplay(capture_stream, "end %0d", unloaded);
+    $fclose(capture_stream);
+    $fclose(names_stream);
     $display("capture: %0d bits unloaded, %0d changed by the capture edge, %0d unknown", unloaded, capture_changed,
              capture_unknown);
+    $display("capture: %0d flops written to %s", unloaded - name_errors, capture_file);
     $display("capture: %0d unknown bits from SRAM read data are not counted, because the macros hold words never written",
              memory_unknown);
     if (capture_changed == 0)
       $display("capture: no bit changed, so the capture edge did not take functional data");
 
-    failures = divider_errors + capture_unknown + (capture_changed == 0);
+    failures = divider_errors + capture_unknown + (capture_changed == 0) + name_errors;
     for (int chain = 0; chain < CHAINS; chain++)
       failures += errors[chain];
     if (failures == 0)
@@ -201,8 +246,8 @@ module scan_shift_tb;
                CHAINS, shortest, longest, memory_unknown);
     else
       $display("FAIL scan shift: %0d shift errors, %0d divider errors, %0d unknown after capture, %0d changed by capture",
-               failures - divider_errors - capture_unknown - (capture_changed == 0), divider_errors, capture_unknown,
-               capture_changed);
+               failures - divider_errors - capture_unknown - (capture_changed == 0) - name_errors, divider_errors,
+               capture_unknown, capture_changed);
     $finish;
   end
 
