@@ -83,9 +83,9 @@ ci-flow-selftest: $(BUILD)/place/mangabey.odb
 	done
 
 # continuous integration: each step runs even when an earlier one failed, and the tally closes the log
-CI_STEPS := ci-function ci-flow ci-early ci-model ci-floorplan ci-place-timing
+CI_STEPS := ci-function ci-flow ci-early ci-model ci-floorplan ci-place-timing ci-formal
 
-.PHONY: ci ci-function ci-early ci-model ci-floorplan ci-place-timing
+.PHONY: ci ci-function ci-early ci-model ci-floorplan ci-place-timing ci-formal
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -118,6 +118,11 @@ ci-place-timing: $(BUILD)/place/mangabey.odb
 	@grep -q "FLW-0132" $(BUILD)/selftest/place_timing.log \
 	  || { echo "place timing: a target of 0 ns did not fail on the slack"; exit 1; }
 	@echo "place timing: a target of 0 ns failed on the slack as it must"
+
+# The mutants that the testbench leaves are proved equivalent to the RTL, each unit with a control mutation that
+# must give a counterexample.
+ci-formal:
+	FORMAL_WORK=$(BUILD)/formal scripts/prove_mutants.sh 2>&1 | tee $(BUILD)/formal.log
 
 clean:
 	rm -rf $(BUILD)

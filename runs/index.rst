@@ -195,6 +195,24 @@ One row for each run that decided something. Timing is at the slow corner with t
      -
      -
      -
+   * - ``scan-2``
+     - ``scripts/scan_shift_sim.sh`` with the capture comparison, added with its record
+     - scan shift on the placed and the ``eco-6`` netlists, routed capture against placed
+     -
+     -
+     -
+     -
+     - 5,579 capture bits equal, 0 unknown
+     -
+   * - ``formal-1``
+     - ``scripts/prove_mutants.sh``, added with its record
+     - equivalence proofs of the three surviving mutants
+     -
+     -
+     -
+     -
+     - 3 survivors proved (one under an update-timing assumption), 3 controls refuted
+     -
    * - ``cts-4``
      - ``7b69796``
      - clock tree and repair, slow estimates scaled 1.25
@@ -322,7 +340,7 @@ One row for each run that decided something. Timing is at the slow corner with t
      - clean; LVS clean
      - 45,574 / 884,611 (final)
 
-The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` and ``7b69796`` (CI) and in ``signoff-1`` and ``signoff-2`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them.
+The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` and ``7b69796`` (CI) and in ``signoff-1`` and ``signoff-2`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them. ``formal-1`` (``scripts/prove_mutants.sh``, CI step ``ci-formal``) proves the seed-start and step_active mutants equivalent to the RTL by k-induction on their units, with no input assumption. It proves the context store mutant equivalent with the step scheduler as its reader, under the assumption that an update returns at most 64 cycles after its step's last channel (34 to 37 in the design), which is not proved. Each unit also has a control mutation that gives a counterexample.
 
 The routed database of the current flow is that of ``eco-6``: ``route-5`` (the rebuild of ``route-4``) and the three repair rounds ``eco-4``, ``eco-5`` and ``eco-6``. The whole sign-off ran on the first round as ``signoff-4``, on the second as ``signoff-5`` and on the third as ``signoff-6`` (``runs/signoff-6.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. ``signoff-6`` ended OPEN with 28 checks passed: only the ``routing`` check's ``top_layer`` item stays open, on its ``tool:`` row. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
 
@@ -330,7 +348,7 @@ The routed database of the current flow is that of ``eco-6``: ``route-5`` (the r
 
     fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1200.00) in mangabey
 
-The project's own checks on the database of ``eco-6`` ran in ``make signoff SIGNOFF_STAGE=eco3`` after ``signoff-6``, and all passed; ``runs/signoff-6.rst`` gives their figures. The table below gives the figures on ``route-4``; those on ``eco-5`` and ``eco-6`` equal them but for the counts there:
+The project's own checks ran in ``make signoff SIGNOFF_STAGE=eco3`` after ``signoff-6``, and all passed; ``runs/signoff-6.rst`` gives their figures. Until ``scan-2``, ``check-scan`` judged the placed netlist only, in every run that names it. Since ``scan-2`` it also judges the routed netlist of the judged stage, against the placed netlist's capture. The table below gives the figures on ``route-4``; those on ``eco-5`` and ``eco-6`` equal them but for the counts there:
 
 .. list-table::
    :header-rows: 1

@@ -43,6 +43,7 @@ make ci
 | `ci-early` | `signoff run signoff/mangabey.toml --early` on the placed database |
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
+| `ci-formal` | `scripts/prove_mutants.sh`: the three mutants that the testbench leaves, proved equivalent to the RTL on their units by k-induction (SymbiYosys), one of them under an update-timing assumption; each unit also has a control mutation that must give a counterexample |
 | `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of -0.43 ns, then once against 0 ns, which it must fail |
 
 A clean clone with an empty HOME passed all the steps of the time at `7b69796` and `2d4dca9` (16 and 13 minutes), at `2a51efe` (17 minutes, beside a routing run), at `109a897` (16 minutes), and on a new machine at `5ebbac5` (11 minutes), `b66686d` (12 minutes) and `6c788a6` (11 minutes). With the sixth step, `ci-place-timing`, all six passed at `3dbeb77` (13 minutes).
@@ -51,7 +52,7 @@ A clean clone with an empty HOME passed all the steps of the time at `7b69796` a
 
 | own check | what it judges | seen to fail on |
 |---|---|---|
-| `check-scan` | shift through all four chains, bit-exact, and one capture with no unknown bit outside the SRAM read registers | one flop's D input left open (`SCAN_PLANT=1`) |
+| `check-scan` | shift through all four chains, bit-exact, and one capture with no unknown bit outside the SRAM read registers, on the placed and on the judged stage's routed netlist; the routed capture must equal the placed one bit for bit (`scan-2`) | one flop's D input left open (`SCAN_PLANT=1`); one flop's D tied against its expected capture in the routed netlist (`SCAN_PLANT=tie`) |
 | `check-four-state` | no control output unknown after reset, idle and active | a planted fault, when the script was written (`4925bf6`) |
 | `check-clock` | clock insertion from the pad and skew, every corner, registers and SRAM clock pins | a planted fault, when the script was written (`4925bf6`) |
 | `check-current-density` | DC current density of every supply segment against the technology LEF | a planted fault, when the script was written (`4925bf6`) |
@@ -63,6 +64,7 @@ A clean clone with an empty HOME passed all the steps of the time at `7b69796` a
 |---|---|
 | `signoff` (installed command) | the project's sign-off |
 | Yosys with `read_slang` | synthesis |
+| SymbiYosys with Yices | equivalence proofs of the surviving mutants |
 | OpenROAD | floorplan to routing |
 | Verilator, Icarus Verilog | testbench, unit benches, gate-level and four-state simulation |
 | KLayout with its Python module (`$PYTHON_EXE`) | pictures, GDS, seal ring and fill |
@@ -95,4 +97,5 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - Antenna diodes that an earlier repair placed along a net's old route stay on the net when a later repair splits it, so some of the repair rounds' buffers drive wires 600 um out to diodes alone (`eco-6`, `scripts/net_pins.tcl`). These nets pass the electrical check; removing such diodes before a round routes again was not tried.
 - The `routing` check counts the bond pads on TopMetal2 as signal routing (a `tool:` row); `make check-routing-layers` stands in and passes.
 - The synthesized size, 45,574 cells, is above the planned 32,000, and the locked size limit of 64,000 misstates the plan (row `spec:cells`).
-- The scan capture check counts unknown bits only; it has no expected capture values (no ATPG patterns), and the 512 flops fed by SRAM read data are not judged after capture.
+- The scan capture check takes its expected values from the placed netlist (`scan-2`), so a fault in both netlists passes. It simulates one load pattern and one capture edge without timing (no ATPG patterns), and the 512 flops fed by SRAM read data are masked.
+- Three mutants survive the testbench. Two are proved equivalent to the RTL, and the third (the context store's `waiting` flag) only under an update-timing assumption that is not proved (`formal-1`, CI step `ci-formal`).
