@@ -46,7 +46,7 @@ make ci
 | `ci-formal` | `scripts/prove_mutants.sh`: the three mutants that the testbench leaves, proved equivalent to the RTL on their units by k-induction (SymbiYosys), one of them under an update-timing assumption; each unit also has a control mutation that must give a counterexample |
 | `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of -0.43 ns, then once against 0 ns, which it must fail |
 
-A clean clone with an empty HOME passed all the steps of the time at `7b69796` and `2d4dca9` (16 and 13 minutes), at `2a51efe` (17 minutes, beside a routing run), at `109a897` (16 minutes), and on a new machine at `5ebbac5` (11 minutes), `b66686d` (12 minutes) and `6c788a6` (11 minutes). With the sixth step, `ci-place-timing`, all six passed at `3dbeb77` (13 minutes).
+A clean clone with an empty HOME passed all the steps of the time at `7b69796` and `2d4dca9` (16 and 13 minutes), at `2a51efe` (17 minutes, beside a routing run), at `109a897` (16 minutes), and on a new machine at `5ebbac5` (11 minutes), `b66686d` (12 minutes) and `6c788a6` (11 minutes). With the sixth step, `ci-place-timing`, all six passed at `3dbeb77` (13 minutes), and with the seventh, `ci-formal`, all seven at `a4a301a` (14 minutes).
 
 `make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It judges the stage `eco3`: routing and finishing (`final`), then three repair rounds on the routed database (`eco` and `eco2`, about an hour each, and `eco3`, 24 minutes), then the GDS. From a clean build that takes about five and a half hours on 15 cores (`route-5`, `eco-4`, `eco-5`, `eco-6`, `signoff-6`), outside CI. `make signoff SIGNOFF_STAGE=final`, `=eco` or `=eco2` judges an earlier stage. `make views` writes the hand-off views.
 
