@@ -50,7 +50,7 @@ $(BUILD)/final/mangabey.def $(BUILD)/final/mangabey.v: $(BUILD)/final/mangabey.o
 $(BUILD)/final/mangabey.gds: $(BUILD)/final/mangabey.def flow/gds.py flow/settings.tcl
 	$(call timed,$(PYTHON_EXE) flow/gds.py,gds)
 
-$(BUILD)/eco/inputs.sha256: FORCE flow/eco.tcl flow/settings.tcl $(BUILD)/final/mangabey.odb $(FUNC_SDC)
+$(BUILD)/eco/inputs.sha256: FORCE flow/eco.tcl flow/eco_targets.tcl flow/settings.tcl $(BUILD)/final/mangabey.odb $(FUNC_SDC)
 	$(call stamp,kit route finish extract eco)
 
 $(BUILD)/eco/mangabey.odb: $(BUILD)/eco/inputs.sha256
@@ -62,7 +62,7 @@ $(BUILD)/eco/mangabey.gds: $(BUILD)/eco/mangabey.def flow/gds.py flow/settings.t
 	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco,gds)
 
 # the second round, on the first round's database and its extraction
-$(BUILD)/eco2/inputs.sha256: FORCE flow/eco2.tcl flow/eco.tcl flow/settings.tcl $(BUILD)/eco/mangabey.odb $(FUNC_SDC)
+$(BUILD)/eco2/inputs.sha256: FORCE flow/eco2.tcl flow/eco.tcl flow/eco_targets.tcl flow/settings.tcl $(BUILD)/eco/mangabey.odb $(FUNC_SDC)
 	$(call stamp,kit route finish extract eco eco2)
 
 $(BUILD)/eco2/mangabey.odb: $(BUILD)/eco2/inputs.sha256

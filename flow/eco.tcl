@@ -19,7 +19,11 @@ foreach {name value} [subst {
   eco_reset_delay_insts u_core.u_ring_reset/*
   eco_reset_delay_cell sg13g2_dlygate4sd3_1
   eco_hold_repair 1
-  eco_antenna_rounds 4
+  eco_antenna_rounds 6
+  eco_estimate_changed 1
+  eco_buffer_violators 1
+  eco_buffer_cell sg13g2_buf_4
+  eco_remove_moved_diodes 1
   route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   route_diode sg13g2_antennanp
   route_antenna_margin 30
@@ -31,6 +35,8 @@ foreach {name value} [subst {
     set $name $value
   }
 }
+
+source flow/eco_targets.tcl
 
 set out $eco_out
 set scratch $eco_scratch
@@ -110,7 +116,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 remove_fillers
+
+# The repairs had no estimate for the nets that they changed in eco-4 (EST-0027, wire load models with no wire),
+# so 17 nets that its buffers drive, spanning 0.84 to 1.66 mm of pins, were sized as if their wire were free. The
+# fitted placement estimate becomes the source of parasitics once the fillers are out, and the extraction is read
+# again over it: unchanged nets keep their extracted parasitics, and each net that a repair changes is estimated
+# from its placement. Set before the fillers go, the estimate stopped the first repair with EST-0104.
+if {$eco_estimate_changed} {
+  read_estimate_rc -corner slow
+  estimate_parasitics -placement
+  dict for {corner name} $eco_spef_names {
+    puts "parasitics for $corner from $eco_spef_dir/$name.spef, over the placement estimate"
+    read_spef -corner $corner $eco_spef_dir/$name.spef
+  }
+}
 global_route -start_incremental
+
+# extracted violators first, since the repairs judge each net by its placement (flow/eco_targets.tcl)
+if {$eco_buffer_violators} {
+  eco_buffer_extracted_violators $eco_buffer_cell $out/electrical_targets.rpt
+}
 
 # Removal from rst_n at the ring reset synchronizer missed by 0.09 ns in shift and capture at the slow corner
 # (signoff-3), and by 0.12 ns after the round eco-3: rst_n reaches its two flops through one buffer from the pad, while the
@@ -160,6 +185,37 @@ if {[llength $eco_free_test_ports] > 0} {
 }
 if {$eco_hold_repair} {
   repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# Antenna diodes placed along a net's old route stay on it when a repair splits the net, and the new net is then
+# routed out to them (eco-6: buffers driving 600 um of wire to diodes alone). Every diode on a net that a new or
+# resized cell touches is removed here, and the antenna rounds after detailed routing place what the new routes
+# need. The sensor's own diodes stay.
+if {$eco_remove_moved_diodes} {
+  set repaired_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set repaired_nets [$net getName] $net
+      }
+    }
+  }
+  set removed 0
+  dict for {name net} $repaired_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $route_diode && ![string match antenna_sensor_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  puts "eco: $removed antenna diodes removed from [dict size $repaired_nets] repaired nets"
 }
 
 # Unchanged cells are locked around the legalizer, so only new and resized cells move.

@@ -1,4 +1,4 @@
-# Extracted electrical violators get a buffer at their driver, for the third repair round (flow/eco3.tcl).
+# Extracted electrical violators get a buffer at their driver, ahead of the repairs of a round (flow/eco.tcl).
 #
 # repair_design estimates each net again from its placement before it judges it, so a net that the global router
 # took far round the SRAM rows keeps the slew or capacitance of its extracted route, which the repair never sees:

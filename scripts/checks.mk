@@ -1,9 +1,9 @@
-.PHONY: checks check-scan check-scan-placed check-scan-routed check-four-state check-clock check-current-density check-routing-layers
+.PHONY: checks check-scan check-scan-placed check-scan-routed check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes
 
 CHECKS := build/checks
 SIGNOFF_OUT ?= build/signoff/mangabey
 
-checks: check-scan check-four-state check-clock check-current-density check-routing-layers
+checks: check-scan check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes
 
 # The placed netlist, made before the clock tree and the repairs, gives the expected capture of the routed one.
 # Both keep the chain report of placement, because no later stage restitches the chains.
@@ -35,8 +35,8 @@ check-current-density:
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_current_density.py $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/current_density.log
 
-# The signoff routing check counts the bond pads, which a padded chip has on TopMetal2, so this one judges the
-# routed wires alone. It must also fail once with the top layer lowered to Metal4.
+# The specification keeps every signal and clock wire on Metal1 to Metal5, and the sign-off routing check has no
+# item for it, so this one judges the routed wires. It must also fail once with the top layer lowered to Metal4.
 ROUTE_LAYERS := $(shell echo 'source flow/settings.tcl; puts $$route_signal_layers' | tclsh)
 
 check-routing-layers: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.def
@@ -45,3 +45,8 @@ check-routing-layers: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.def
 	  if python3 scripts/check_routing_layers.py --def $< --layers Metal2-Metal4 > $(CHECKS)/routing_layers_bad.log 2>&1; \
 	  then echo "FAIL routing layers: passed with the top layer lowered to Metal4"; exit 1; \
 	  else echo "bad input caught: $$(grep -m1 FAIL $(CHECKS)/routing_layers_bad.log)"; fi; } | tee $(CHECKS)/routing_layers.log
+
+# no net whose antenna diodes lie far beyond its logic loads, left behind by a repair that split the net
+check-stranded-diodes: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.odb
+	@mkdir -p $(CHECKS)
+	NET_PINS_STRANDED=1 NET_PINS_DB=$< $(OPENROAD) scripts/net_pins.tcl 2>&1 | tee $(CHECKS)/stranded_diodes.log
