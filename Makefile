@@ -83,9 +83,9 @@ ci-flow-selftest: $(BUILD)/place/mangabey.odb
 	done
 
 # continuous integration: each step runs even when an earlier one failed, and the tally closes the log
-CI_STEPS := ci-function ci-flow ci-early ci-model ci-floorplan ci-place-timing ci-formal
+CI_STEPS := ci-function ci-flow ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
 
-.PHONY: ci ci-function ci-early ci-model ci-floorplan ci-place-timing ci-formal
+.PHONY: ci ci-function ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -106,6 +106,20 @@ ci-model:
 
 ci-floorplan: $(BUILD)/place/mangabey.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The placed pads must agree with the committed pinout, and a copy with two signal pads swapped must fail on them.
+ci-pinout: $(BUILD)/place/mangabey.odb
+	@mkdir -p $(BUILD)/selftest
+	PINOUT_DB=$< PINOUT_COMPARE=doc/pinout.rst $(OPENROAD) scripts/pinout.tcl 2>&1 | tee $(BUILD)/place/pinout.log
+	@PINOUT_DB=$< PINOUT_SWAP="u_pad_evt_in_data_0 u_pad_evt_in_data_1" PINOUT_SWAP_DB=$(BUILD)/selftest/pinout_swapped.odb \
+	  $(OPENROAD) scripts/pinout.tcl > $(BUILD)/selftest/pinout_swap.log 2>&1 \
+	  || { echo "pinout: the copy with two pads swapped could not be made"; exit 1; }
+	@if PINOUT_DB=$(BUILD)/selftest/pinout_swapped.odb PINOUT_COMPARE=doc/pinout.rst $(OPENROAD) scripts/pinout.tcl \
+	    > $(BUILD)/selftest/pinout.log 2>&1; then \
+	  echo "pinout: a copy with two pads swapped passed"; exit 1; fi
+	@grep -q "FLW-0712.*has 'u_pad_evt_in_data_1'.*has 'u_pad_evt_in_data_0'" $(BUILD)/selftest/pinout.log \
+	  || { echo "pinout: the copy with two pads swapped did not fail on those pads"; exit 1; }
+	@echo "pinout: the copy with two pads swapped failed as it must: $$(grep -o 'pad 44 differs.*' $(BUILD)/selftest/pinout.log)"
 
 # Placed setup at the slow corner with the forwarded clock's own path counted (the placement stage judges every
 # clock as ideal), against the placement target; then once against a target of 0 ns, which it must fail.
@@ -138,8 +152,30 @@ export SIGNOFF_STAGE
 # the project's own sign-off scripts
 -include scripts/checks.mk
 
-# the whole sign-off: rebuild to GDS, run the command, then the own scripts, which read its output
+# the whole sign-off: rebuild to GDS, run the command, then the own scripts, which read its output, and the
+# hand-off views once both pass
 .PHONY: signoff
 signoff: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
-	status=0; signoff run signoff/mangabey.toml -D stage=$(SIGNOFF_STAGE) -j 12 --record --out build/signoff/mangabey \
-	  || status=$$?; $${MAKE:-make} --no-print-directory -k checks || status=1; exit $$status
+	mkdir -p build/signoff; status=0; signoff run signoff/mangabey.toml -D stage=$(SIGNOFF_STAGE) -j 12 --record --out build/signoff/mangabey \
+	  | tee build/signoff/verdict.log || status=$$?; \
+	$${MAKE:-make} --no-print-directory -k checks || status=1; \
+	if [ $$status -eq 0 ] && tail -n 1 build/signoff/verdict.log | grep -q "^SIGNOFF PASS"; then \
+	  $${MAKE:-make} --no-print-directory views || status=1; \
+	else echo "views not written: the sign-off did not pass"; fi; exit $$status
+
+# excerpt of a sign-off run's timing for runs/, with the port and sensor budgets timed again one corner a session
+TIMING_RUN ?= build/signoff/mangabey
+TIMING_OUT ?= build/timing/$(notdir $(TIMING_RUN))-timing.txt
+
+.PHONY: timing-excerpt
+timing-excerpt:
+	python3 scripts/timing_excerpt.py --run $(TIMING_RUN) --out $(TIMING_OUT) --openroad "$(OPENROAD) -no_splash -threads 1"
+
+# the README picture of the judged stage: pads, macros by bank, sensor, hub and routing
+PICTURE_STAGE ?= $(SIGNOFF_STAGE)
+
+.PHONY: picture
+picture: $(BUILD)/$(PICTURE_STAGE)/mangabey.gds
+	@mkdir -p build/picture
+	DIE_BOXES_DB=$(BUILD)/$(PICTURE_STAGE)/mangabey.odb DIE_BOXES_JSON=build/picture/die_boxes.json $(OPENROAD) scripts/die_boxes.tcl
+	$(PYTHON_EXE) scripts/die_picture.py $< build/picture/die_boxes.json doc/layout.png

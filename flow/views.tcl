@@ -20,7 +20,7 @@ if {![info exists kit_libs_typ]} {
     views/temp_sensor_typ_1p20V_25C.lib]
 }
 
-set out build/views
+set out [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/views"}]
 file mkdir $out
 
 # Each corner is written in a session of its own, because with several corners loaded
@@ -65,10 +65,15 @@ if {$corner eq ""} {
   }
   write_verilog -remove_cells $physical $out/mangabey.v
 
-  write_sdc -no_timestamp $out/mangabey_func.sdc
-  foreach sdc [glob constraints/*.sdc] {
-    file copy -force $sdc $out/constraints_[file tail $sdc]
+  # The physical-only cells connect to supplies alone, so the netlist that keeps them carries the supply pins too.
+  write_verilog -include_pwr_gnd $out/mangabey_physical.v
+
+  # Every mode goes out as written in constraints/. The timer's own copy of func names the routed netlist's
+  # objects and keeps the clocks propagated.
+  foreach mode {func shift capture} {
+    file copy -force constraints/mangabey_$mode.sdc $out/mangabey_$mode.sdc
   }
+  write_sdc -no_timestamp $out/mangabey_func_routed.sdc
 } else {
   # parasitics and timing model of one corner
   define_process_corner -ext_model_index 0 X
