@@ -141,9 +141,9 @@ ci-formal:
 clean:
 	rm -rf $(BUILD)
 
-# the routed stage that sign-off judges: eco3, after three repair rounds on the routed database (final, eco and
-# eco2 name the earlier stages)
-SIGNOFF_STAGE ?= eco3
+# the routed stage that sign-off judges: eco, one repair round on the routed database (final before it; eco2 and
+# eco3 are further rounds when one is not enough)
+SIGNOFF_STAGE ?= eco
 export SIGNOFF_STAGE
 
 # clock tree, routing and the later stages

@@ -1,5 +1,5 @@
-BACKEND_THREADS ?= 8
-BACKEND_CPUS ?= 0-7
+BACKEND_THREADS ?= 12
+BACKEND_CPUS ?= 0-11
 OPENROAD_BACKEND := taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads $(BACKEND_THREADS)
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast

@@ -8,7 +8,7 @@ foreach {name value} [subst {
   eco_odb build/flow/final/mangabey.odb
   eco_spef_dir build/backend/final
   eco_spef_names {slow slow fast fast}
-  eco_threads 8
+  eco_threads 12
   eco_out build/flow/eco
   eco_scratch build/backend/eco
   eco_setup_margin 0.3

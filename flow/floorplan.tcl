@@ -315,6 +315,10 @@ dict for {name box} $hub_boxes {
   odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
   set region_area [expr {$region_area + ($x2 - $x1) * ($y2 - $y1)}]
 }
+# density cap for the global placer in the column beside banks 1 and 2, removed again after global placement
+set spine_cap [odb::dbBlockage_create $block [dbu $column_x1] [dbu $south_y2] [dbu $column_x2] [dbu $north_y1]]
+$spine_cap setMaxDensity $floorplan_spine_density
+
 set hub_area 0.0
 set hub_count 0
 foreach inst [$block getInsts] {

@@ -33,6 +33,14 @@ set timing [expr {$place_timing_driven ? "-timing_driven" : ""}]
 # global placement, free of the hub region
 global_placement -density $place_density -skip_io {*}$timing
 
+# The legalizer takes a partial blockage as a full one and moved every cell out of the column (55% more wire), so
+# the density cap goes before any detailed placement.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # The hub region is measured, not enforced. The global placer counts every fixed macro against a
 # region's area and diverges (GPL-0304), and legalizing with the hub as a group ran 21 minutes and
 # left 3,710 cells unplaced.

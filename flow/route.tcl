@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 foreach {name value} {
-  route_threads 8
+  route_threads 12
   route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   route_diode sg13g2_antennanp
   route_antenna_margin 30

@@ -66,6 +66,10 @@ set floorplan_sensor_keepout 25.0
 
 set floorplan_hub_patterns {u_core.u_event_loader/* u_core.u_context_store/* u_core.u_step_scheduler/* u_core.u_interpolator/* u_core.u_newton_solver/*}
 set floorplan_hub_band_width 300.0
+# The interpolator's own nets took about 60% of the Metal2 and Metal4 crossings in the centre column beside banks 1
+# and 2, which left no room for the nets from band to band (grt-1). The global placer may fill the column to 85% of
+# its area only.
+set floorplan_spine_density 85.0
 
 # scan
 set scan_chains 4
@@ -80,7 +84,10 @@ set pdn_ring_offset 6.0
 set pdn_metal5_width 2.2
 set pdn_metal5_pitch 37.8
 set pdn_top1_width 4.0
-set pdn_top1_pitch 75.6
+# Each TopMetal1 strap takes its Metal1 rails up through a via stack every row, which blocked about two of the 15
+# Metal4 tracks of every gcell. At twice the first pitch the global router's detours round the macro rows fell by a
+# quarter and its overflow passes from 21 to 8 (grt-1), and the static drop stays far below its bar.
+set pdn_top1_pitch 151.2
 set pdn_top2_width 4.0
 set pdn_top2_pitch 75.6
 set pdn_sensor_strap_width 10.0

@@ -2,9 +2,9 @@ include = "signoff/mangabey.limits.toml"
 design = "design.json"
 patience = 3
 
-# the routed stage to judge: eco3, the third repair round on the routed database; final, eco or eco2 for the earlier ones
+# the routed stage to judge: eco, the repair round on the routed database; final before it, eco2 or eco3 after it
 [vars]
-stage = "eco3"
+stage = "eco"
 
 [files]
 synth = "build/flow/synth/mangabey.v"
