@@ -36,7 +36,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The hub fenced into the 273 um center column fills it to 97% before the clock tree, and the column is the only vertical way through the spine for the read bits.
      - serious
      - The hub takes a plus-shaped region, the column and the inner 300 um of each band. Each bank's half select sits at the column mouth, and the read budget uses 1.5 mm.
-     - run records ``place-2``, ``place-3`` and ``place-6`` (the hub region's density, 84 to 89% of hub cells inside it, and the first-pass congestion map) and ``route-2`` to ``route-4`` (global routing ends with no overflow and detailed routing with no marker; in ``route-4`` the detailed router took a few step scheduler nets around the SRAM rows, listed under slack)
+     - run records ``place-2``, ``place-3`` and ``place-6`` (the hub region's density, 82 to 89% of hub cells inside it, and the first-pass congestion map), ``grt-1`` (the column beside banks 1 and 2 at 75.6% cell density, its vertical tracks taken by the interpolator's own nets; 64.9% with the 85% cap) and ``route-7`` (no overflow at global route and no marker after detailed routing; see R12 for the nets that crossed the macro rows the long way)
    * - R6
      - The timer launches output data on every rising edge of ``clk``, so without an exception the pins show about -3.2 ns. The 10 pF load is above the output pad's own limit.
      - minor
@@ -67,6 +67,11 @@ The plan was reviewed before design work by reading it against the requirements 
      - minor
      - Rows are placed from the top edge down and snapped to the row pitch, and the core side is a whole number of 30.24 um grid steps.
      - the floorplan check in CI (macros inside the core and on the row grid)
+   * - R12
+     - In ``route-5`` the step scheduler and table address nets that cross the macro rows were routed at up to 4.6 times their half perimeter round the west end of the rows, because the global router found the centre column's Metal2 and Metal4 spent: the interpolator's own nets and the via stacks under every TopMetal1 strap took the tracks. Three repair rounds then buffered around the detours, and setup read -1.41 ns once routed and extracted.
+     - serious
+     - TopMetal1 straps at 151.2 um instead of 75.6 um, which halves the via stacks through Metal2 and Metal4, and an 85% cap for the global placer in the column beside banks 1 and 2, removed before legalization (``flow/settings.tcl``, ``flow/floorplan.tcl``, ``flow/place.tcl``).
+     - ``grt-1`` (global route of each variant: nets over twice their half perimeter 145 to 84, over three times 47 to 3); ``route-7`` (routed: 107 to 41 and 17 to 1, ``table_addr[4]`` at 1.20 and ``lane_a[5]`` at 1.03 times their half perimeter; setup +0.03 ns extracted before any repair round)
    * - S1
      - The FIFO has fewer than 17 words free only after the 16th word of a frame is written, so a busy flag that follows the fill level reaches the sender about when a back-to-back frame starts. The second frame is dropped although the sender saw busy low.
      - serious
