@@ -189,8 +189,10 @@ if {$eco_hold_repair} {
 
 # Antenna diodes placed along a net's old route stay on it when a repair splits the net, and the new net is then
 # routed out to them (eco-6: buffers driving 600 um of wire to diodes alone). Every diode on a net that a new or
-# resized cell touches is removed here, and the antenna rounds after detailed routing place what the new routes
-# need. The sensor's own diodes stay.
+# resized cell touches is taken off it here, and the antenna rounds after detailed routing place what the new routes
+# need. The loose diodes are deleted only after the last antenna round: deleted here, the first round's
+# repair_antennas crashed in dbInst::getBBox (eco-7). The sensor's own diodes stay.
+set loose_diodes {}
 if {$eco_remove_moved_diodes} {
   set repaired_nets [dict create]
   foreach inst [$block getInsts] {
@@ -210,12 +212,13 @@ if {$eco_remove_moved_diodes} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] eq $route_diode && ![string match antenna_sensor_* [$inst getName]]} {
-        odb::dbInst_destroy $inst
+        $iterm disconnect
+        lappend loose_diodes $inst
         incr removed
       }
     }
   }
-  puts "eco: $removed antenna diodes removed from [dict size $repaired_nets] repaired nets"
+  puts "eco: $removed antenna diodes taken off [dict size $repaired_nets] repaired nets"
 }
 
 # Unchanged cells are locked around the legalizer, so only new and resized cells move.
@@ -319,12 +322,17 @@ if {[dict size $touched] > 0} {
   }
 }
 
+set antennas [check_antennas]
+foreach inst $loose_diodes {
+  odb::dbInst_destroy $inst
+}
+puts "eco: [llength $loose_diodes] loose antenna diodes deleted"
+
 filler_placement $finish_fill_cells
 check_placement
 global_connect
 write_db $out/mangabey.odb
 write_def $out/mangabey.def
-set antennas [check_antennas]
 puts "antenna violations: $antennas, before the round $antennas_before"
 if {$antennas > $antennas_before} {
   utl::error FLW 603 "the ECO added antenna violations"
