@@ -6,7 +6,7 @@ Mangabey-POS is delivered as one flat chip, ``mangabey``, 2,630.88 um square, wi
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views under ``build/views/`` from the signed-off stage (``SIGNOFF_STAGE``, now ``eco3``) and its GDS. None of them is committed. The abstract, both netlists and the constraints come from one OpenROAD session, and each corner's Liberty model and SPEF from a session of its own, because with several corners loaded the fast model takes the slow clock-to-output delays.
+``make views`` writes the hand-off views under ``build/views/`` from the signed-off stage (``SIGNOFF_STAGE``, now ``eco``, the repair round on the routed database) and its GDS. None of them is committed. The abstract, both netlists and the constraints come from one OpenROAD session, and each corner's Liberty model and SPEF from a session of its own, because with several corners loaded the fast model takes the slow clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
