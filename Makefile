@@ -141,9 +141,9 @@ ci-formal:
 clean:
 	rm -rf $(BUILD)
 
-# the routed stage that sign-off judges: eco, one repair round on the routed database (final before it; eco2 and
-# eco3 are further rounds when one is not enough)
-SIGNOFF_STAGE ?= eco
+# the routed stage that sign-off judges: eco_clock, the repair round on the routed database (eco) with three
+# registers moved off branch nets of the clock tree (final before them; eco2 and eco3 are further rounds)
+SIGNOFF_STAGE ?= eco_clock
 export SIGNOFF_STAGE
 
 # clock tree, routing and the later stages

@@ -4,7 +4,7 @@ OPENROAD_BACKEND := taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads 
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 
-.PHONY: cts route finish gds eco eco-gds eco2 eco2-gds eco3 eco3-gds views
+.PHONY: cts route finish gds eco eco-gds eco_clock eco_clock-gds eco2 eco2-gds eco3 eco3-gds views
 cts: $(BUILD)/cts/mangabey.odb
 route: $(BUILD)/route/mangabey.odb
 finish: $(BUILD)/final/mangabey.odb
@@ -60,6 +60,21 @@ $(BUILD)/eco/mangabey.def: $(BUILD)/eco/mangabey.odb
 
 $(BUILD)/eco/mangabey.gds: $(BUILD)/eco/mangabey.def flow/gds.py flow/settings.tcl
 	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco,gds)
+
+# registers on branch nets of the clock tree moved to their nearest leaf buffer, wires only, on the round's database
+$(BUILD)/eco_clock/inputs.sha256: FORCE flow/eco_clock.tcl flow/settings.tcl $(BUILD)/eco/mangabey.odb $(FUNC_SDC)
+	$(call stamp,kit route extract)
+
+$(BUILD)/eco_clock/mangabey.odb: $(BUILD)/eco_clock/inputs.sha256
+	$(call timed,$(OPENROAD_BACKEND) flow/eco_clock.tcl,eco_clock)
+
+$(BUILD)/eco_clock/mangabey.def: $(BUILD)/eco_clock/mangabey.odb
+
+$(BUILD)/eco_clock/mangabey.gds: $(BUILD)/eco_clock/mangabey.def flow/gds.py flow/settings.tcl
+	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco_clock,gds)
+
+eco_clock: $(BUILD)/eco_clock/mangabey.odb
+eco_clock-gds: $(BUILD)/eco_clock/mangabey.gds
 
 # the second round, on the first round's database and its extraction
 $(BUILD)/eco2/inputs.sha256: FORCE flow/eco2.tcl flow/eco.tcl flow/eco_targets.tcl flow/settings.tcl $(BUILD)/eco/mangabey.odb $(FUNC_SDC)

@@ -2,9 +2,10 @@ include = "signoff/mangabey.limits.toml"
 design = "design.json"
 patience = 3
 
-# the routed stage to judge: eco, the repair round on the routed database; final before it, eco2 or eco3 after it
+# the routed stage to judge: eco_clock, the repair round with three registers moved off branch nets of the clock
+# tree; final or eco before it
 [vars]
-stage = "eco"
+stage = "eco_clock"
 
 [files]
 synth = "build/flow/synth/mangabey.v"
