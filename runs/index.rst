@@ -348,6 +348,42 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 7 overflow passes (base 21)
      -
      - 84 nets over 2x their half perimeter (base 145), 3 over 3x (base 47)
+   * - ``route-7``
+     - ``4c8f645`` (flow of ``41a9075``)
+     - routing on the floorplan of ``grt-1``, from an empty build folder
+     - +0.03 (extracted, before any repair)
+     - 0.00
+     - +0.10 at global route
+     - 7 overflow passes, 0 left
+     - 0 router markers, 1 antenna violation
+     - 41 nets over 2x their half perimeter (``route-5``: 107)
+   * - ``eco-7``
+     - ``44f1bdb`` on ``route-7``
+     - the one repair round
+     - +0.29 (own extraction)
+     - 0.00
+     - +0.08
+     -
+     - 0 router markers, 0 antenna violations
+     - 131 new or resized cells, 253 diodes taken off
+   * - ``signoff-7``
+     - ``44f1bdb``
+     - whole sign-off on ``eco-7``
+     - +0.285 (met in every mode and corner)
+     - 0
+     - +0.048
+     - 0
+     - clean; LVS clean; FAIL clocks (one clock pin at 199 ps)
+     - 45,574 / 881,294 (final)
+   * - ``eco_clock-1``
+     - ``a2ea479`` on ``eco-7``
+     - three registers moved off branch nets of the clock tree
+     - +0.26 (own extraction)
+     - 0.00
+     - +0.08
+     -
+     - 0 router markers, 0 antenna violations
+     - no cell added
 
 The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` and ``7b69796`` (CI) and in ``signoff-1`` and ``signoff-2`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them. ``formal-1`` (``scripts/prove_mutants.sh``, CI step ``ci-formal``) proves the seed-start and step_active mutants equivalent to the RTL by k-induction on their units, with no input assumption. It proves the context store mutant equivalent with the step scheduler as its reader, under the assumption that an update returns at most 64 cycles after its step's last channel (34 to 37 in the design), which is not proved. Each unit also has a control mutation that gives a counterexample.
 

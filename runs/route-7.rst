@@ -1,7 +1,7 @@
 route-7: routing on the floorplan of grt-1
 ==========================================
 
-The first stages of the release build: ``make signoff`` from an empty build folder at commit ``4c8f645`` (flow of ``41a9075``), twelve threads on cores 0 to 11. Synthesis took 46 s, placement 141 s, the tree 204 s with 28 s of shift-mode hold repair, routing 3,743 s and finishing 55 s. The floorplan is that of the kept variant of ``grt-1``: TopMetal1 straps at 151.2 um and an 85% cap for the global placer in the centre column.
+The first stages of ``make signoff`` from an empty build folder at commit ``4c8f645`` (flow of ``41a9075``), twelve threads on cores 0 to 11. Synthesis took 46 s, placement 141 s, the tree 204 s with 28 s of shift-mode hold repair, routing 3,743 s and finishing 55 s. The floorplan is that of the kept variant of ``grt-1``: TopMetal1 straps at 151.2 um and an 85% cap for the global placer in the centre column.
 
 Global routing took 46 s with 7 overflow passes and ended with no overflow (``route-5``: 3 min 5 s, 18 passes). Its repair left setup at +0.009 ns and hold at +0.100 ns on the global-route estimate. Detailed routing took 25 minutes to 0 markers (``route-5``: 36 minutes at eight threads), and three antenna rounds of 58, 5 and 4 nets followed. One net still broke the antenna rule after the third round, and the repair round after routing takes it.
 
