@@ -6,28 +6,31 @@ Mangabey-POS is a 16-channel gamma-camera event positioner on IHP SG13G2. It rec
 
 The specification is in `doc/`: the interface (`doc/interface.rst`), the plan with the arithmetic, schedule, clocking, floorplan and budgets (`doc/plan.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, listed in `runs/index.rst`.
 
-**The design is not signed off.** The whole sign-off has run six times on the routed chip. The latest full run (`signoff-6`, on the database of the third repair round `eco-6`) passed 28 checks and ended SIGNOFF OPEN: timing, electrical, DRC, LVS, IR drop, power, mutants and coverage all pass, and only the `routing` check's `top_layer` item stays open, on a `tool:` row in `signoff/pending` (the check counts the 30 bond pads on TopMetal2 as signal routing). The figures below come from commit `0ea0cca` (flow of `eco-6`) and the runs named beside them, unless a row names another. The RTL was frozen at `7ffb5da`; one later change, named by the sign-off `rtl` check, is in `7b69796`.
+**The design is not signed off.** The last run, `signoff-8`, ended SIGNOFF FAIL with 28 checks passed. Only `electrical` failed, on fanout: the clock ECO moved two registers onto leaf buffers that already drove 8 clock pins, which is the fanout limit. The 9 failing items are listed in `signoff/pending` with their figure and cause. In the run before (`signoff-7`), only `clocks` had failed, on one clock pin at 199 ps. The figures below come from `make signoff` at commit `a2ea479` (`signoff-8`). Its stages through routing were built by the same command from an empty build folder at `4c8f645` (`route-7`), and the repair round at `44f1bdb` after a fix to it (`eco-7`, judged by `signoff-7`); the stamps of those stages hash their input files, which `a2ea479` leaves unchanged, so that run rebuilt only the clock ECO (`eco_clock-1`), the GDS and the sign-off. A rebuild of every stage at `a2ea479` alone has not been run. Later commits change documents and run records only. Release 1.0 has not been cut: the `--release` run has not been made (see Status).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload` |
-| cells | about 32,000 in the first estimate; the sign-off size check's planned count is 64,000, twice that estimate | 45,574 after synthesis at 3 contexts, the smallest count that meets the update window; the interpolator maps to about 18,000 cells, which the estimate did not foresee | `signoff-6` |
+| throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload`, `signoff-8` |
+| cells | about 32,000 in the first estimate; the sign-off size check's planned count is 64,000, twice that estimate | 45,574 after synthesis at 3 contexts, the smallest count that meets the update window; the interpolator maps to about 18,000 cells, which the estimate did not foresee | `signoff-8` |
+| die area | at most 6,921,600 um2 (2,630.88 um square) | 6,921,530 um2 | `signoff-8` |
 | starting utilization | 52% | 52.2% | `place-7` |
-| setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.201 ns, with the forwarded clock's path counted (record outputs +3.330 ns); with every clock ideal the record outputs read -0.721 ns | `place-8` (`place-7`) |
-| setup, routed and extracted, every mode and corner | slack at least 0 | +0.291 ns, met in every mode and at every corner (-1.41 ns on the routed database before the repair rounds, `signoff-3`; -0.515 ns after the first, `signoff-4`; +0.021 ns after the second, `signoff-5`) | `signoff-6` |
-| hold, routed and extracted, every mode and corner | slack at least 0 | +0.066 ns, met in every mode and at every corner, removal from `rst_n` included | `signoff-6` |
-| slew, capacitance and fanout | Liberty's limits | met in every mode and at every corner (28 of 28 items); `signoff-5` had 2 slew pins and 1 capacitance pin over at the slow corner | `signoff-6` |
-| routing layers | every signal and clock wire on Metal1 to Metal5 | met: every routed wire on Metal2 to Metal5 (`make check-routing-layers`, in `make signoff`) | `signoff-6` |
-| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers after routing and after each repair round; no open or short | `route-5`, `eco-6`, `signoff-6` |
-| clock insertion from the `clk` pad | at most 3.5 ns | 1.92 ns at the falling-edge divider, 1.89 ns over rising-edge sinks (slow, routed and extracted) | `make check-clock` on `eco-6` (`signoff-6`) |
-| clock skew | at most 0.6 ns | 0.26 ns (slow), 0.30 ns (typical and fast), the falling-edge divider counted | `make check-clock` on `eco-6` (`signoff-6`) |
-| static IR drop | at most 3% per rail | 0.30% on the worst rail (VDD) | `signoff-6` |
-| power, sustained workload | | 63.76 mW (typical corner) | `signoff-6` |
-| DRC, LVS, seal ring and fill | clean | DRC clean, density windows included; LVS clean (26 of 26); extra rule decks not run | `signoff-6` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff-6`, CI `ci-function` at `b66686d` |
-| RTL coverage | 90% of lines and branches | 100%, 100% | `signoff-6`, CI `ci-function` at `b66686d` |
+| setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.201 ns with the forwarded clock's path counted (`place-8`); -0.754 ns with every clock ideal on the floorplan of `grt-1` | `place-8`, `route-7` |
+| setup, routed and extracted, every mode and corner | slack at least 0 | +0.261 ns, met in every mode and at every corner; +0.03 ns straight after routing, before the repair round (`route-7`; -1.41 ns in `route-5`) | `signoff-8` |
+| hold, routed and extracted, every mode and corner | slack at least 0 | +0.048 ns, met in every mode and at every corner, removal from `rst_n` included | `signoff-8` |
+| slew, capacitance and fanout | Liberty's limits | slew and capacitance met; fanout 9 of 8 at two clock leaf buffers in every mode and at every corner (19 of 28 items), listed in `signoff/pending`; `signoff-7` passed all 28 | `signoff-8` |
+| clock pin slew | at most 150 ps | met, 21 of 21 items (`signoff-7`: one register on a branch net at 199 ps) | `signoff-8` |
+| routing layers | every signal and clock wire on Metal1 to Metal5 | every routed wire on Metal2 to Metal5 (`make check-routing-layers`, in `make signoff`) | `signoff-8` |
+| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers after routing and after each ECO; no open or short | `route-7`, `eco-7`, `signoff-8` |
+| detours round the macro rows | nets cross the rows on a short path | 41 routed nets over twice their half perimeter and 1 over three times (`route-5`: 107 and 17); `table_addr[4]` at 1.20 times (was 4.00) | `route-7` |
+| clock insertion from the `clk` pad | at most 3.5 ns | 1.92 ns at the falling-edge divider (slow, routed and extracted) | `make check-clock` (`signoff-8`) |
+| clock skew | at most 0.6 ns | 0.26 ns (slow), 0.30 ns (typical and fast) | `make check-clock` (`signoff-8`) |
+| static IR drop | at most 3% per rail | 0.45% on VDD, 0.35% on VSS | `signoff-8` |
+| power, sustained workload | | 63.98 mW (typical corner) | `signoff-8` |
+| DRC, LVS, seal ring and fill | clean | DRC clean, density windows included; LVS clean (26 of 26); extra rule decks not run | `signoff-8` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff-8` |
+| RTL coverage | 90% of lines and branches | 100%, 100% | `signoff-8` |
 
 ## Test command
 
@@ -44,12 +47,13 @@ make ci
 | `ci-early` | `signoff run signoff/mangabey.toml --early` on the placed database |
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
+| `ci-pinout` | `scripts/pinout.tcl` on the placed database against the committed pinout (`doc/pinout.rst`), then once on a copy with two signal pads swapped, which it must fail |
 | `ci-formal` | `scripts/prove_mutants.sh`: the three mutants that the testbench leaves, proved equivalent to the RTL on their units by k-induction (SymbiYosys), one of them under an update-timing assumption; each unit also has a control mutation that must give a counterexample |
 | `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of -0.43 ns, then once against 0 ns, which it must fail |
 
-A clean clone with an empty HOME passed all the steps of the time at `7b69796` and `2d4dca9` (16 and 13 minutes), at `2a51efe` (17 minutes, beside a routing run), at `109a897` (16 minutes), and on a new machine at `5ebbac5` (11 minutes), `b66686d` (12 minutes) and `6c788a6` (11 minutes). With the sixth step, `ci-place-timing`, all six passed at `3dbeb77` (13 minutes), and with the seventh, `ci-formal`, all seven at `a4a301a` (14 minutes).
+A clean clone with an empty HOME passed all seven steps of the time at `a4a301a` (14 minutes). With the eighth, `ci-pinout`, all eight passed at `a2ea479` (17 minutes).
 
-`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`). It judges the stage `eco3`: routing and finishing (`final`), then three repair rounds on the routed database (`eco` and `eco2`, about an hour each, and `eco3`, 24 minutes), then the GDS. From a clean build that takes about five and a half hours on 15 cores (`route-5`, `eco-4`, `eco-5`, `eco-6`, `signoff-6`), outside CI. `make signoff SIGNOFF_STAGE=final`, `=eco` or `=eco2` judges an earlier stage. `make views` writes the hand-off views.
+`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. It judges the stage `eco_clock`: routing and finishing (`final`, 62 minutes on twelve threads), one repair round on the routed database (`eco`, 28 minutes), the clock ECO (`eco_clock`, 10 minutes), then the GDS (22 minutes on one core). From an empty build folder the whole command takes about three hours on 15 cores (`route-7`, `eco-7`, `signoff-8`), outside CI. `make signoff SIGNOFF_STAGE=final` or `=eco` judges an earlier stage, and `eco2` and `eco3` are further repair rounds of the same script. `make timing-excerpt` writes the timing excerpt of a sign-off run, and `make picture` the die picture above.
 
 | own check | what it judges | seen to fail on |
 |---|---|---|
@@ -58,6 +62,7 @@ A clean clone with an empty HOME passed all the steps of the time at `7b69796` a
 | `check-clock` | clock insertion from the pad and skew, every corner, registers and SRAM clock pins | a planted fault, when the script was written (`4925bf6`) |
 | `check-current-density` | DC current density of every supply segment against the technology LEF | a planted fault, when the script was written (`4925bf6`) |
 | `check-routing-layers` | every routed signal and clock wire on Metal2 to Metal5 | the same DEF against Metal2 to Metal4 |
+| `check-stranded-diodes` | no net with an antenna diode over 100 um beyond its farthest logic load | the database of `eco-6` (29 nets) |
 
 ## Tools
 
@@ -78,23 +83,26 @@ A clean clone with an empty HOME passed all the steps of the time at `7b69796` a
 
 Closed:
 
-- RTL of every unit, bit-exact with the Python reference model (`model/`), which also writes the test cases. RTL freeze at `7ffb5da`: a later RTL change needs a reason from a report, a review or a failing test. The one change since, the context store's counts as a packed array in `7b69796`, answers the sign-off `rtl` check of `signoff-1`, which now passes.
-- Self-checking top-level testbench of ten runs, all passing, with mutants and coverage above their bars.
-- Constraints for the modes `func`, `shift` and `capture`.
-- Flow from synthesis to GDS: scan chains stitched by location, the designed clock trunk and H-tree with shift-mode hold repair, electrical and timing repair at global route, routing on Metal2 to Metal5 with antenna repair, fill cells, seal ring and fill in the GDS.
-- Placed timing meets its target (-0.201 ns against -0.43 ns) once the forwarded clock's own path is counted at placement (`place-8`, CI step `ci-place-timing`); with every clock ideal, the record outputs read -0.721 ns (`place-7`).
-- DC current density passes on `signoff-6` (`make check-current-density`): worst 19.0% of the limit over 622,400 wires and vias; the segments inside cells' and macros' own supply pins are left out with their count, because the IR model feeds that metal at the pins' centres.
-- The record outputs and the `evt_out_clk` port meet setup and hold in every mode and at every corner (`signoff-2`, `signoff-3`).
-- Hold is met in every mode and at every corner, the SRAM inputs and the scan input hops included (`signoff-3`), with a 0.1 ns hold margin at global route and the tester's inputs repaired 0.3 ns early in shift (`cts-5`, `route-4`).
-- The slow corner's wire estimates per layer come from a fit of the sign-off extraction (`scripts/fit_wire_cap.py`): Metal5 carries 2.24 times the kit's figure (`cts-5`).
-- The ECO stage finishes a round on the routed database (`eco-3`, 62 minutes, 0 router markers, 0 antenna violations). It reads the finishing stage's parasitics, because an extraction in its own session drops the router's patches.
-- Routed timing: setup, hold and removal meet in every mode and at every corner after the repair rounds (`signoff-5`, and `signoff-6` with setup +0.291 ns and hold +0.066 ns). The first round (`eco-4`) puts a delay cell ahead of the ring reset synchronizer's reset pins, which closed the removal miss of `signoff-3`. It also repairs the `scan_en` and `test_mode` trees with case analysis lifted. The second round (`eco-5`) repairs on the first round's extraction, with a placement estimate for the nets it changes.
-- The long step scheduler and table address nets of `route-4` are the global router's detours round the SRAM rows, which the detailed router followed (`route-5`, `scripts/net_detours.tcl`). `route-4` had put them down to the detailed router.
-- Slew, capacitance and fanout meet in every mode and at every corner (`signoff-6`). The third repair round (`eco-6`, `flow/eco3.tcl`) puts a buffer beside each core cell whose net misses a limit in the extraction, because the repairs judge each net by its placement and did not see the two detoured nets that `signoff-5` left.
+- RTL of every unit, bit-exact with the Python reference model (`model/`), which also writes the test cases. RTL freeze at `7ffb5da`; the one change since, the context store's counts as a packed array in `7b69796`, answers the sign-off `rtl` check of `signoff-1`.
+- Self-checking top-level testbench of ten runs, all passing, with mutants and coverage above their bars. Constraints for the modes `func`, `shift` and `capture`.
+- Flow from synthesis to GDS: scan chains stitched by location, the designed clock trunk and H-tree with shift-mode hold repair, electrical and timing repair at global route, routing on Metal2 to Metal5 with antenna repair, one repair round on the routed database, a clock ECO, fill cells, seal ring and fill in the GDS.
+- The detours round the macro rows are treated at their cause (`grt-1`, design review R12). The centre column's vertical tracks went to the interpolator's own nets and to the via stacks under every TopMetal1 strap. TopMetal1 straps at twice the pitch and an 85% cap for the global placer in the column cut the routed detours from 107 to 41 nets (17 to 1 over three times). Setup after routing went from -1.41 ns to +0.03 ns before any repair, so one repair round (`eco-7`) replaces the three of `eco-4` to `eco-6`. The IR drop rose from 0.30% to 0.47%, against 3%.
+- The repair round takes the antenna diodes off every net that it repairs and deletes them after its last antenna round; `make check-stranded-diodes` finds no net with a far diode on `eco` (`eco-6` had 29).
+- Placed timing meets its target once the forwarded clock's own path is counted (`place-8`, CI step `ci-place-timing`).
+- Hand-off: `make views` (GDS, LEF, Liberty at three corners, both netlists, SPEF at three corners, SDC of every mode, the sensor's views), the pinout of all 48 pads (`doc/pinout.rst`, checked in CI), the timing excerpt script and the integration notes (`doc/integration.rst`).
 
-Open (the sign-off items stand in `signoff/pending` with their figures):
+Open:
 
-- The global router sends some nets round the SRAM rows. No floorplan or routing change against it was tried, so the routed database still has them, and the repair rounds buffer around them.
-- Antenna diodes that an earlier repair placed along a net's old route stay on the net when a later repair splits it, so some of the repair rounds' buffers drive wires 600 um out to diodes alone (`eco-6`, `scripts/net_pins.tcl`). These nets pass the electrical check; removing such diodes before a round routes again was not tried.
-- The scan capture check takes its expected values from the placed netlist (`scan-2`), so a fault in both netlists passes. It simulates one load pattern and one capture edge without timing (no ATPG patterns), and the 512 flops fed by SRAM read data are masked.
-- Three mutants survive the testbench. Two are proved equivalent to the RTL, and the third (the context store's `waiting` flag) only under an update-timing assumption that is not proved (`formal-1`, CI step `ci-formal`).
+- Fanout at two clock leaf buffers (9 of 8, `signoff-8`, nine rows in `signoff/pending`). The clock ECO stage (`flow/eco_clock.tcl`) chose the nearest leaf buffer without counting its loads. It must choose a leaf with fewer than 8 loads, or give each moved register a leaf buffer of its own. The sign-off must then run again.
+- Release 1.0: `signoff run signoff/mangabey.toml --release` has not been run on the signed-off database, so no release is named, and `doc/integration.rst` still quotes the board-side slacks of `signoff-6`.
+- The surviving mutants and the other weaknesses below.
+
+Known weaknesses:
+
+- The scan capture check takes its expected values from the placed netlist (`scan-2`), so a fault in both netlists passes. It simulates one load pattern and one capture edge without timing.
+- The 512 flops fed by SRAM read data are masked in the capture comparison.
+- There are no ATPG patterns and no fault coverage figure.
+- Three mutants survive the testbench. Two are proved equivalent to the RTL; the third (the context store's `waiting` flag) only under an update-timing assumption that is not proved (`formal-1`, CI step `ci-formal`).
+- The sign-off `rtl` check leaves 255 of 20,683 compare points to 20,000 random cycles.
+- The kit's extra DRC rule decks are not run (the sign-off leaves them out above 10,000 cells). Nothing has been measured on silicon.
+- The sensor's views are written from the analog team's interface figures, not extracted from its layout (`doc/integration.rst`).
