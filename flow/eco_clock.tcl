@@ -3,11 +3,16 @@ source flow/settings.tcl
 # A register that the tree builder hung on a branch net, among the leaf buffers' inputs, sees the branch's long wire
 # and one buffer less than its neighbours: in signoff-7 the clock pin of u_interpolator/held_4[31] read 199 ps of
 # slew against the 150 ps bar at the typical corner. Each such register moves to the output of the nearest leaf
-# buffer on its net, and only the nets that change are routed again.
+# buffer on its net if that leaf drives fewer clock pins than the Liberty fanout limit; otherwise it gets a leaf
+# buffer of its own, of the nearest leaf's cell, placed beside it and driven from the branch net. In eco_clock-1 the
+# stage took the nearest leaf without counting its loads, and signoff-8 failed fanout at 9 of 8 on two of them; every
+# leaf on the three branches but two was then at 8. Only the nets that change are routed again.
 foreach {name value} [subst {
   eco_clock_odb build/flow/eco/mangabey.odb
   eco_clock_out build/flow/eco_clock
   eco_clock_threads 12
+  eco_clock_fanout_limit 8
+  finish_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   extract_capacitance_scale {slow 1.12 fast 0.88}
@@ -41,13 +46,28 @@ dict for {layer adjustment} $route_layer_adjustments {
 
 global_route -start_incremental
 
-# registers on branch nets
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# registers on branch nets
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] 1
+}
+set units [expr {double([$block getDbUnitsPerMicron])}]
 set touched [dict create]
-set moved 0
+set moves {}
 foreach net [$block getNets] {
   if {![string match clknet* [$net getName]]} {
     continue
@@ -79,21 +99,81 @@ foreach net [$block getNets] {
         set best_distance $distance
       }
     }
-    set leaf [[$best findITerm X] getNet]
-    if {$leaf eq "NULL"} {
-      utl::error FLW 701 "leaf buffer [$best getName] drives no net"
-    }
-    $iterm disconnect
-    $iterm connect $leaf
-    dict set touched [$net getName] $net
-    dict set touched [$leaf getName] $leaf
-    puts [format "eco_clock: %s moved from %s to %s (%.0f um away)" [[$iterm getInst] getName] [$net getName] \
-      [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-    incr moved
+    lappend moves [list $iterm $net $best $best_distance $x $y]
   }
 }
-if {$moved == 0} {
+if {[llength $moves] == 0} {
   utl::error FLW 702 "no register on a branch net of the clock tree"
+}
+set moved 0
+set buffered 0
+foreach move $moves {
+  lassign $move iterm net best best_distance x y
+  set inst [$iterm getInst]
+  set leaf [[$best findITerm X] getNet]
+  if {$leaf eq "NULL"} {
+    utl::error FLW 701 "leaf buffer [$best getName] drives no net"
+  }
+  set loads [clock_loads $leaf]
+  dict set touched [$net getName] $net
+  if {$loads < $eco_clock_fanout_limit} {
+    $iterm disconnect
+    $iterm connect $leaf
+    dict set touched [$leaf getName] $leaf
+    puts [format "eco_clock: %s moved from %s to %s (%.0f um away, %d loads before)" [$inst getName] \
+      [$net getName] [$leaf getName] [expr {$best_distance / $units}] $loads]
+    incr moved
+  } else {
+    set master [[$best getMaster] getName]
+    set name eco_clock_leaf_$buffered
+    insert_buffer -buffer_cell $master -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name $name -net_name ${name}_net
+    # insert_buffer may add a number to the names that it is given: the new leaf is found as the driver of the
+    # register's clock pin.
+    set output [$iterm getNet]
+    set new "NULL"
+    if {$output ne "NULL" && $output ne $net} {
+      foreach driver [$output getITerms] {
+        if {[$driver isOutputSignal]} {
+          set new [$driver getInst]
+        }
+      }
+    }
+    if {$new eq "NULL" || [[$new getMaster] getName] ne $master} {
+      utl::error FLW 706 "insert_buffer gave [$inst getName] no leaf buffer of its own"
+    }
+    set name [$new getName]
+    $output setSigType CLOCK
+    dict set touched [$output getName] $output
+    puts [format "eco_clock: %s on %s gets its own leaf %s (%s; the nearest leaf %s, %.0f um away, has %d loads)" \
+      [$inst getName] [$net getName] $name $master [$best getName] [expr {$best_distance / $units}] $loads]
+    incr buffered
+  }
+}
+
+# The new leaf buffers are legalized with every other cell locked, and the fillers are placed again after routing.
+if {$buffered > 0} {
+  remove_fillers
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend kept $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Every leaf that the stage touched stays within the fanout limit.
+dict for {name net} $touched {
+  set loads [clock_loads $net]
+  if {$loads > $eco_clock_fanout_limit} {
+    utl::error FLW 707 "$name drives $loads clock pins, over the limit of $eco_clock_fanout_limit"
+  }
 }
 
 # Nets with a truncated end at an off-grid pin are routed again too, as in flow/eco.tcl (DRT-1010).
@@ -117,7 +197,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco_clock: $moved registers moved, [dict size $touched] nets to route again"
+puts "eco_clock: $moved registers moved to a leaf, $buffered given a leaf of their own, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 detailed_route -output_drc $out/drc.rpt -verbose 1
@@ -138,6 +218,10 @@ if {$markers > 0} {
 set antennas [check_antennas]
 if {$antennas > 0} {
   utl::error FLW 705 "$antennas antenna violations after the clock ECO"
+}
+if {$buffered > 0} {
+  filler_placement $finish_fill_cells
+  check_placement
 }
 global_connect
 write_db $out/mangabey.odb
