@@ -1,7 +1,7 @@
 Pinout
 ======
 
-This table is written by ``scripts/pinout.tcl`` from the routed database (stage eco), with the board loads of ``constraints/mangabey_func.sdc``. It lists the 48 pads of the ring counter-clockwise as seen from above, starting at the north end of the west side.
+This table is written by ``scripts/pinout.tcl`` from the routed database (stage eco_clock), with the board loads of ``constraints/mangabey_func.sdc``. It lists the 48 pads of the ring counter-clockwise as seen from above, starting at the north end of the west side.
 
 The west side runs north to south, the south side west to east, the east side south to north and the north side east to west. The coordinates are the centres of the bond pads in micrometres from the die's lower-left corner, on a die 2630.88 um square.
 

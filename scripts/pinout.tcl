@@ -191,7 +191,7 @@ proc table_line {fields} {
 set stage [file tail [file dirname [file normalize $database]]]
 switch $stage {
   place {set origin "the placed database (stage place)"}
-  route - final - eco - eco2 - eco3 {set origin "the routed database (stage $stage)"}
+  route - final - eco - eco2 - eco3 - eco_clock {set origin "the routed database (stage $stage)"}
   default {set origin "the database of stage $stage"}
 }
 set die_size "[um [$die dx]] um square"
