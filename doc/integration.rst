@@ -6,7 +6,7 @@ Mangabey-POS is delivered as one flat chip, ``mangabey``, 2,630.88 um square, wi
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views under ``build/views/`` from the signed-off stage (``SIGNOFF_STAGE``, now ``eco``, the repair round on the routed database) and its GDS. None of them is committed. The abstract, both netlists and the constraints come from one OpenROAD session, and each corner's Liberty model and SPEF from a session of its own, because with several corners loaded the fast model takes the slow clock-to-output delays.
+``make views`` writes the hand-off views under ``build/views/`` from the signed-off stage (``SIGNOFF_STAGE``, now ``eco_clock``, the clock ECO on the repair round's database; release 1.0 is that database as judged by run release-1) and its GDS. None of them is committed. The abstract, both netlists and the constraints come from one OpenROAD session, and each corner's Liberty model and SPEF from a session of its own, because with several corners loaded the fast model takes the slow clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ The constraints reserve 0.255 ns of setup and 0.05 ns of hold uncertainty on eve
 Board timing
 ------------
 
-The board must meet the delays and loads that ``constraints/mangabey_func.sdc`` assumes at the pads. Every input is driven with a 0.5 ns transition. Delays are counted from the rising edge of the reference clock at its pad. The slacks are the worst over the three corners in run signoff-6, and show how much of each budget is left.
+The board must meet the delays and loads that ``constraints/mangabey_func.sdc`` assumes at the pads. Every input is driven with a 0.5 ns transition. Delays are counted from the rising edge of the reference clock at its pad. The slacks are the worst over the three corners in run release-1 (the release run), and show how much of each budget is left.
 
 .. list-table::
    :header-rows: 1
@@ -114,19 +114,19 @@ The board must meet the delays and loads that ``constraints/mangabey_func.sdc`` 
      - input 4.5 ns, 1.0 ns
      -
      - data stable from 4.5 ns after one edge until 1.0 ns after the next
-     - 1.589 ns, 0.288 ns
+     - 2.117 ns, 0.308 ns
    * - ``evt_in_busy``
      - ``evt_in_clk``
      - output 3.0 ns, -1.0 ns
      - 10 pF
      - the sender needs at most 3.0 ns of setup and 1.0 ns of hold, board skew included
-     - 0.418 ns, 1.055 ns
+     - 0.568 ns, 1.022 ns
    * - ``evt_out_data[7:0]``, ``evt_out_frame``
      - ``evt_out_clk``
      - output 7.5 ns, -1.0 ns
      - 10 pF
      - the receiver needs at most 7.5 ns of setup and 1.0 ns of hold
-     - 4.144 ns, 2.011 ns
+     - 4.102 ns, 2.010 ns
    * - ``evt_out_clk``
      -
      -
@@ -138,23 +138,23 @@ The board must meet the delays and loads that ``constraints/mangabey_func.sdc`` 
      - input 45 ns, 0 ns
      -
      - data stable from 45 ns after one edge until the next edge
-     - 44.071 ns, 0.216 ns
+     - 45.629 ns, 0.318 ns
    * - ``ring_out``
      - ``ring_clk``
      - output 50 ns, 0 ns
      - 5 pF
      - the host needs at most 50 ns of setup and no hold
-     - 39.970 ns, 3.394 ns
+     - 40.021 ns, 3.301 ns
    * - ``alert``
      - ``ring_clk``
      - output 50 ns, 0 ns
      - 5 pF
      - as ``ring_out``
-     - 39.724 ns, 3.442 ns
+     - 39.597 ns, 3.391 ns
 
 The 10 pF and 5 pF loads lie above the output pads' own Liberty capacitance limit but inside the range of their delay tables, and the sign-off holds them to those tables. ``rst_n`` is asynchronous and has no board timing beyond its minimum length. ``test_mode`` and ``scan_en`` must be tied low in operation.
 
-The figures come from ``make timing-excerpt`` on the run's folder, which also lists the worst path of every mode and corner. For the release they are replaced by the release run's figures, under its name.
+The figures come from ``make timing-excerpt`` on the release run's folder (``runs/release-1-timing.txt``), which also lists the worst path of every mode and corner and the slacks at each corner.
 
 Start-up
 --------
@@ -255,7 +255,7 @@ The sensor's views were written from the analog team's interface figures, not ex
 
 The delay tables span input transitions of 0.05 to 0.5 ns and loads of 5 to 200 fF. The outputs allow at most 0.2 pF, every pin at most 1.5 ns of transition, and ``clk`` needs 10 ns high and low. The Liberty files state no internal power. The LEF gives the 240 x 180 um outline, the signal pins on Metal2 at the north edge, AVDD and AVSS on TopMetal2, and obstructions over all of Metal1 and over Metal2 to Metal5 up to 1.5 um below the north edge, which leaves the pins reachable. The GDS streams the sensor as this abstract. The behavioral model ``views/temp_sensor_model.sv`` starts a conversion on ``start`` while idle, ends it 20 clock cycles later with ``done`` high, and returns a fixed code for each select (312, 512, 712 and 1000).
 
-Each corner pairs the sensor's delays with the core's. AVDD is a supply of its own, so the sensor can be fast while the core is slow. In run signoff-6 the hold slack of the paths from ``code`` and ``done`` is at least 5.77 ns at the slow corner, with 6 ns in the view, so the 1 ns figure there would still leave about 0.77 ns. The checks at ``start`` and ``sel`` use the same figures at every corner, and their least hold slack is 0.24 ns at the fast corner.
+Each corner pairs the sensor's delays with the core's. AVDD is a supply of its own, so the sensor can be fast while the core is slow. In run release-1 the hold slack of the paths from ``code`` and ``done`` is at least 5.78 ns at the slow corner, with 6 ns in the view, so the 1 ns figure there would still leave about 0.78 ns. The checks at ``start`` and ``sel`` use the same figures at every corner, and their least hold slack is 0.28 ns at the fast corner.
 
 Replacing the views
 ~~~~~~~~~~~~~~~~~~~
@@ -281,27 +281,27 @@ After any of these, the whole sign-off runs again, and the board figures of this
 Power and IR drop
 -----------------
 
-The figures are those of run signoff-6, on the workload run (``test=workload``, one event every 128 core cycles) in mode ``func`` at the typical corner, with ``clk`` at 8.51 ns, ``evt_in_clk`` at 10 ns and ``ring_clk`` at 100 ns. For the release they are replaced by the release run's figures, under its name.
+The figures are those of run release-1, on the workload run (``test=workload``, one event every 128 core cycles) in mode ``func`` at the typical corner, with ``clk`` at 8.51 ns, ``evt_in_clk`` at 10 ns and ``ring_clk`` at 100 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - signoff-6
+     - release-1
    * - total power
-     - 63.76 mW
+     - 64.03 mW
    * - internal, switching, leakage
-     - 33.14 mW, 30.60 mW, 0.016 mW
+     - 33.36 mW, 30.64 mW, 0.016 mW
    * - clock network, sequential, combinational
-     - 18.97 mW, 20.06 mW, 0.90 mW
+     - 19.27 mW, 20.06 mW, 0.87 mW
    * - pads, macros
      - 23.80 mW, 0.032 mW
    * - energy over the workload window of 2.145 ms
-     - 136.7 uJ
+     - 137.3 uJ
    * - IR drop, VDD (worst rail)
-     - 0.30% (3.58 mV)
+     - 0.47% (5.59 mV)
    * - IR drop, VSS
-     - 0.24% (2.89 mV)
+     - 0.35% (4.18 mV)
    * - IR drop, AVDD and AVSS
      - 0%
    * - IR drop limit (the specification's)

@@ -411,10 +411,19 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 0
      - clean; LVS clean; SIGNOFF PASS, 29 checks passed
      - 45,574 / 881,385 (final)
+   * - ``release-1``
+     - ``f3d0c2f`` on ``eco_clock-2``
+     - ``signoff run --release`` (release 1.0)
+     - +0.288 (met in every mode and corner)
+     - 0
+     - +0.048
+     - 0
+     - clean; LVS clean; SIGNOFF PASS, 30 checks passed, ``record`` within 2% of ``signoff-9``
+     - 45,574 / 881,385 (final)
 
 The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` and ``7b69796`` (CI) and in ``signoff-1`` and ``signoff-2`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them. ``formal-1`` (``scripts/prove_mutants.sh``, CI step ``ci-formal``) proves the seed-start and step_active mutants equivalent to the RTL by k-induction on their units, with no input assumption. It proves the context store mutant equivalent with the step scheduler as its reader, under the assumption that an update returns at most 64 cycles after its step's last channel (34 to 37 in the design), which is not proved. Each unit also has a control mutation that gives a counterexample.
 
-The routed database of the current flow is that of ``eco-6``: ``route-5`` (the rebuild of ``route-4``) and the three repair rounds ``eco-4``, ``eco-5`` and ``eco-6``. The whole sign-off ran on the first round as ``signoff-4``, on the second as ``signoff-5`` and on the third as ``signoff-6`` (``runs/signoff-6.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. ``signoff-6`` ended OPEN with 28 checks passed: only the ``routing`` check's ``top_layer`` item stays open, on its ``tool:`` row. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
+The signed-off database of the current flow is that of ``eco_clock-2``: ``route-7`` (from an empty build folder at ``4c8f645``), the one repair round ``eco-7`` and the clock ECO ``eco_clock-2``. ``signoff-9`` judged it SIGNOFF PASS with 29 checks passed, and ``release-1`` passed the release bars on it (30 checks, the ``record`` check included); it is release 1.0 (``runs/signoff-9.rst``, ``runs/release-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-7`` and ``signoff-8`` judged the repair round and the first clock ECO and failed on one clock pin and on the fanout of two leaf buffers. Before ``route-7``, the routed database was that of ``eco-6``: ``route-5`` (the rebuild of ``route-4``) and the three repair rounds ``eco-4``, ``eco-5`` and ``eco-6``, judged by ``signoff-4``, ``signoff-5`` and ``signoff-6`` (``runs/signoff-6.rst``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. ``signoff-6`` ended OPEN with 28 checks passed: only the ``routing`` check's ``top_layer`` item stayed open, on its ``tool:`` row, which the later lock removed. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
 
 ``drc-2`` streamed the same database again with the gap fill of ``cb3c6e1`` (2 um squares first, and Metal1 too) and ran the decks alone (1,830 s): front end, back end and wells clean, the Metal1 window of ``signoff-1`` above 25%, and the Metal2 window over the hub at 24.68%::
 
@@ -448,4 +457,4 @@ The RTL is frozen at ``7ffb5da``, the commit of ``place-5``. Every later commit 
 Hand-off views
 --------------
 
-The sessions of ``make views`` ran by hand on the database of ``eco-6`` (``VIEWS_ODB=build/flow/eco3/mangabey.odb``, 144 s for the four sessions, ``runs/signoff-6.rst``), with its GDS and the sensor's views copied beside them. Before that, ``make views SIGNOFF_STAGE=final`` on the database of ``signoff-3`` (and earlier of ``signoff-2`` and ``signoff-1``) wrote the GDS, the LEF abstract, the final netlist, the func SDC and the constraints of every mode, and a Liberty model and SPEF for each of the slow, typical and fast corners, each corner in its own session (71 to 86 s each on ``signoff-3``, beside a CI run), with the sensor's views beside them under ``build/views/``. The models were read back only by the session that wrote them; no block above uses them yet.
+``make signoff`` at ``c540e1d`` ran ``make views`` after the passing ``signoff-9``, on the database of ``eco_clock-2`` (14 s, then 45 to 48 s for each corner's session). Before that, the sessions of ``make views`` ran by hand on the database of ``eco-6`` (``VIEWS_ODB=build/flow/eco3/mangabey.odb``, 144 s for the four sessions, ``runs/signoff-6.rst``), with its GDS and the sensor's views copied beside them. Before that, ``make views SIGNOFF_STAGE=final`` on the database of ``signoff-3`` (and earlier of ``signoff-2`` and ``signoff-1``) wrote the GDS, the LEF abstract, the final netlist, the func SDC and the constraints of every mode, and a Liberty model and SPEF for each of the slow, typical and fast corners, each corner in its own session (71 to 86 s each on ``signoff-3``, beside a CI run), with the sensor's views beside them under ``build/views/``. The models were read back only by the session that wrote them; no block above uses them yet.

@@ -6,31 +6,31 @@ Mangabey-POS is a 16-channel gamma-camera event positioner on IHP SG13G2. It rec
 
 The specification is in `doc/`: the interface (`doc/interface.rst`), the plan with the arithmetic, schedule, clocking, floorplan and budgets (`doc/plan.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, listed in `runs/index.rst`.
 
-**The design is not signed off.** The last run, `signoff-8`, ended SIGNOFF FAIL with 28 checks passed. Only `electrical` failed, on fanout: the clock ECO moved two registers onto leaf buffers that already drove 8 clock pins, which is the fanout limit. The 9 failing items are listed in `signoff/pending` with their figure and cause. In the run before (`signoff-7`), only `clocks` had failed, on one clock pin at 199 ps. The figures below come from `make signoff` at commit `a2ea479` (`signoff-8`). Its stages through routing were built by the same command from an empty build folder at `4c8f645` (`route-7`), and the repair round at `44f1bdb` after a fix to it (`eco-7`, judged by `signoff-7`); the stamps of those stages hash their input files, which `a2ea479` leaves unchanged, so that run rebuilt only the clock ECO (`eco_clock-1`), the GDS and the sign-off. A rebuild of every stage at `a2ea479` alone has not been run. Later commits change documents and run records only. Release 1.0 has not been cut: the `--release` run has not been made (see Status).
+**Signed off: `signoff-9` ended SIGNOFF PASS with 29 checks passed, and the release run `release-1` (`signoff run --release`) passed the release bars on the same database. This database is release 1.0.** The figures below come from `make signoff` at commit `c540e1d` (`signoff-9`) and from `release-1`, run at `f3d0c2f` on that database; the two runs gave the same figures. Its stages through routing were built by the same command from an empty build folder at `4c8f645` (`route-7`), the repair round at `44f1bdb` after a fix to it (`eco-7`), and the clock ECO at `c540e1d` (`eco_clock-2`). The stamps of those stages hash their input files, which the later commits leave unchanged, so `make signoff` at `c540e1d` rebuilt only the clock ECO, the GDS and the sign-off. A rebuild of every stage at one commit from an empty build folder has not been run since `4c8f645`. Later commits change documents, run records and the pinout script only. The two runs before, `signoff-7` and `signoff-8`, failed on one clock pin at 199 ps and then on the fanout of two clock leaf buffers, both caused by registers that the tree builder hung on branch nets; the clock ECO stage now gives those registers a leaf within the fanout limit.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload`, `signoff-8` |
-| cells | about 32,000 in the first estimate; the sign-off size check's planned count is 64,000, twice that estimate | 45,574 after synthesis at 3 contexts, the smallest count that meets the update window; the interpolator maps to about 18,000 cells, which the estimate did not foresee | `signoff-8` |
-| die area | at most 6,921,600 um2 (2,630.88 um square) | 6,921,530 um2 | `signoff-8` |
+| throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload`, `signoff-9` |
+| cells | about 32,000 in the first estimate; the sign-off size check's planned count is 64,000, twice that estimate | 45,574 after synthesis at 3 contexts, the smallest count that meets the update window; the interpolator maps to about 18,000 cells, which the estimate did not foresee | `signoff-9` |
+| die area | at most 6,921,600 um2 (2,630.88 um square) | 6,921,530 um2 | `signoff-9` |
 | starting utilization | 52% | 52.2% | `place-7` |
 | setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.201 ns with the forwarded clock's path counted (`place-8`); -0.754 ns with every clock ideal on the floorplan of `grt-1` | `place-8`, `route-7` |
-| setup, routed and extracted, every mode and corner | slack at least 0 | +0.261 ns, met in every mode and at every corner; +0.03 ns straight after routing, before the repair round (`route-7`; -1.41 ns in `route-5`) | `signoff-8` |
-| hold, routed and extracted, every mode and corner | slack at least 0 | +0.048 ns, met in every mode and at every corner, removal from `rst_n` included | `signoff-8` |
-| slew, capacitance and fanout | Liberty's limits | slew and capacitance met; fanout 9 of 8 at two clock leaf buffers in every mode and at every corner (19 of 28 items), listed in `signoff/pending`; `signoff-7` passed all 28 | `signoff-8` |
-| clock pin slew | at most 150 ps | met, 21 of 21 items (`signoff-7`: one register on a branch net at 199 ps) | `signoff-8` |
-| routing layers | every signal and clock wire on Metal1 to Metal5 | every routed wire on Metal2 to Metal5 (`make check-routing-layers`, in `make signoff`) | `signoff-8` |
-| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers after routing and after each ECO; no open or short | `route-7`, `eco-7`, `signoff-8` |
+| setup, routed and extracted, every mode and corner | slack at least 0 | +0.288 ns, met in every mode and at every corner; +0.03 ns straight after routing, before the repair round (`route-7`; -1.41 ns in `route-5`) | `signoff-9`, `release-1` |
+| hold, routed and extracted, every mode and corner | slack at least 0 | +0.048 ns, met in every mode and at every corner, removal from `rst_n` included | `signoff-9`, `release-1` |
+| slew, capacitance and fanout | Liberty's limits | met, 28 of 28 items in every mode and at every corner (`signoff-8`: fanout 9 of 8 at two clock leaf buffers) | `signoff-9` |
+| clock pin slew | at most 150 ps | met, at most 70.8 ps, 21 of 21 items (`signoff-7`: one register on a branch net at 199 ps) | `signoff-9` |
+| routing layers | every signal and clock wire on Metal1 to Metal5 | every routed wire on Metal2 to Metal5 (`make check-routing-layers`, in `make signoff`) | `signoff-9` |
+| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers after routing and after each ECO; no open or short | `route-7`, `eco-7`, `eco_clock-2`, `signoff-9` |
 | detours round the macro rows | nets cross the rows on a short path | 41 routed nets over twice their half perimeter and 1 over three times (`route-5`: 107 and 17); `table_addr[4]` at 1.20 times (was 4.00) | `route-7` |
-| clock insertion from the `clk` pad | at most 3.5 ns | 1.92 ns at the falling-edge divider (slow, routed and extracted) | `make check-clock` (`signoff-8`) |
-| clock skew | at most 0.6 ns | 0.26 ns (slow), 0.30 ns (typical and fast) | `make check-clock` (`signoff-8`) |
-| static IR drop | at most 3% per rail | 0.45% on VDD, 0.35% on VSS | `signoff-8` |
-| power, sustained workload | | 63.98 mW (typical corner) | `signoff-8` |
-| DRC, LVS, seal ring and fill | clean | DRC clean, density windows included; LVS clean (26 of 26); extra rule decks not run | `signoff-8` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff-8` |
-| RTL coverage | 90% of lines and branches | 100%, 100% | `signoff-8` |
+| clock insertion from the `clk` pad | at most 3.5 ns | 1.92 ns at the falling-edge divider (slow, routed and extracted) | `make check-clock` (`signoff-9`) |
+| clock skew | at most 0.6 ns | 0.26 ns (slow), 0.30 ns (typical and fast) | `make check-clock` (`signoff-9`) |
+| static IR drop | at most 3% per rail | 0.47% on VDD, 0.35% on VSS | `signoff-9` |
+| power, sustained workload | | 64.03 mW (typical corner) | `signoff-9` |
+| DRC, LVS, seal ring and fill | clean | DRC clean, density windows included; LVS clean (26 of 26); extra rule decks not run | `signoff-9` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff-9` |
+| RTL coverage | 90% of lines and branches | 100%, 100% | `signoff-9` |
 
 ## Test command
 
@@ -53,7 +53,7 @@ make ci
 
 A clean clone with an empty HOME passed all seven steps of the time at `a4a301a` (14 minutes). With the eighth, `ci-pinout`, all eight passed at `a2ea479` (17 minutes).
 
-`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. It judges the stage `eco_clock`: routing and finishing (`final`, 62 minutes on twelve threads), one repair round on the routed database (`eco`, 28 minutes), the clock ECO (`eco_clock`, 10 minutes), then the GDS (22 minutes on one core). From an empty build folder the whole command takes about three hours on 15 cores (`route-7`, `eco-7`, `signoff-8`), outside CI. `make signoff SIGNOFF_STAGE=final` or `=eco` judges an earlier stage, and `eco2` and `eco3` are further repair rounds of the same script. `make timing-excerpt` writes the timing excerpt of a sign-off run, and `make picture` the die picture above.
+`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. It judges the stage `eco_clock`: routing and finishing (`final`, 62 minutes on twelve threads), one repair round on the routed database (`eco`, 28 minutes), the clock ECO (`eco_clock`, 8 minutes), then the GDS (20 minutes on one core). From an empty build folder the whole command takes about three hours on 15 cores (`route-7`, `eco-7`, `signoff-9`), outside CI. `make signoff SIGNOFF_STAGE=final` or `=eco` judges an earlier stage, and `eco2` and `eco3` are further repair rounds of the same script. `make timing-excerpt` writes the timing excerpt of a sign-off run, and `make picture` the die picture above.
 
 | own check | what it judges | seen to fail on |
 |---|---|---|
@@ -89,12 +89,12 @@ Closed:
 - The detours round the macro rows are treated at their cause (`grt-1`, design review R12). The centre column's vertical tracks went to the interpolator's own nets and to the via stacks under every TopMetal1 strap. TopMetal1 straps at twice the pitch and an 85% cap for the global placer in the column cut the routed detours from 107 to 41 nets (17 to 1 over three times). Setup after routing went from -1.41 ns to +0.03 ns before any repair, so one repair round (`eco-7`) replaces the three of `eco-4` to `eco-6`. The IR drop rose from 0.30% to 0.47%, against 3%.
 - The repair round takes the antenna diodes off every net that it repairs and deletes them after its last antenna round; `make check-stranded-diodes` finds no net with a far diode on `eco` (`eco-6` had 29).
 - Placed timing meets its target once the forwarded clock's own path is counted (`place-8`, CI step `ci-place-timing`).
+- The clock ECO (`flow/eco_clock.tcl`, `eco_clock-2`) gives each register that the tree builder hung on a branch net a leaf within Liberty's fanout limit of 8: the nearest leaf if it drives fewer than 8 clock pins, else a leaf buffer of its own beside the register.
+- Release 1.0: `signoff run signoff/mangabey.toml --release` passed on the signed-off database (`release-1`, `runs/release-1.rst`, timing excerpt `runs/release-1-timing.txt`).
 - Hand-off: `make views` (GDS, LEF, Liberty at three corners, both netlists, SPEF at three corners, SDC of every mode, the sensor's views), the pinout of all 48 pads (`doc/pinout.rst`, checked in CI), the timing excerpt script and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Fanout at two clock leaf buffers (9 of 8, `signoff-8`, nine rows in `signoff/pending`). The clock ECO stage (`flow/eco_clock.tcl`) chose the nearest leaf buffer without counting its loads. It must choose a leaf with fewer than 8 loads, or give each moved register a leaf buffer of its own. The sign-off must then run again.
-- Release 1.0: `signoff run signoff/mangabey.toml --release` has not been run on the signed-off database, so no release is named, and `doc/integration.rst` still quotes the board-side slacks of `signoff-6`.
 - The surviving mutants and the other weaknesses below.
 
 Known weaknesses:
