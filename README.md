@@ -10,27 +10,29 @@ The specification is in `doc/`: the interface (`doc/interface.rst`), the plan wi
 
 ## Targets
 
+The measured figures are those of the release run `release-1`; `signoff-9`, on the same database, gave the same figures. The own checks' figures come from `make checks` in `signoff-9`.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload`, `signoff-9` |
-| cells | about 32,000 in the first estimate; the sign-off size check's planned count is 64,000, twice that estimate | 45,574 after synthesis at 3 contexts, the smallest count that meets the update window; the interpolator maps to about 18,000 cells, which the estimate did not foresee | `signoff-9` |
-| die area | at most 6,921,600 um2 (2,630.88 um square) | 6,921,530 um2 | `signoff-9` |
+| throughput | at most 128 core cycles per event | 128.00 | testbench `+test=workload`, `release-1` |
+| cells | about 32,000 in the first estimate; the sign-off size check's planned count is 64,000, twice that estimate | 45,574 after synthesis at 3 contexts, the smallest count that meets the update window; the interpolator maps to about 18,000 cells, which the estimate did not foresee | `release-1` |
+| die area | at most 6,921,600 um2 (2,630.88 um square) | 6,921,530 um2 | `release-1` |
 | starting utilization | 52% | 52.2% | `place-7` |
 | setup, slow corner, 5% OCV, placed | slack at least -0.43 ns at placement | -0.201 ns with the forwarded clock's path counted (`place-8`); -0.754 ns with every clock ideal on the floorplan of `grt-1` | `place-8`, `route-7` |
-| setup, routed and extracted, every mode and corner | slack at least 0 | +0.288 ns, met in every mode and at every corner; +0.03 ns straight after routing, before the repair round (`route-7`; -1.41 ns in `route-5`) | `signoff-9`, `release-1` |
-| hold, routed and extracted, every mode and corner | slack at least 0 | +0.048 ns, met in every mode and at every corner, removal from `rst_n` included | `signoff-9`, `release-1` |
-| slew, capacitance and fanout | Liberty's limits | met, 28 of 28 items in every mode and at every corner (`signoff-8`: fanout 9 of 8 at two clock leaf buffers) | `signoff-9` |
-| clock pin slew | at most 150 ps | met, at most 70.8 ps, 21 of 21 items (`signoff-7`: one register on a branch net at 199 ps) | `signoff-9` |
+| setup, routed and extracted, every mode and corner | slack at least 0 | +0.288 ns, met in every mode and at every corner; +0.03 ns straight after routing, before the repair round (`route-7`; -1.41 ns in `route-5`) | `release-1` |
+| hold, routed and extracted, every mode and corner | slack at least 0 | +0.048 ns, met in every mode and at every corner, removal from `rst_n` included | `release-1` |
+| slew, capacitance and fanout | Liberty's limits | met, 28 of 28 items in every mode and at every corner (`signoff-8`: fanout 9 of 8 at two clock leaf buffers) | `release-1` |
+| clock pin slew | at most 150 ps | met, at most 70.8 ps, 21 of 21 items (`signoff-7`: one register on a branch net at 199 ps) | `release-1` |
 | routing layers | every signal and clock wire on Metal1 to Metal5 | every routed wire on Metal2 to Metal5 (`make check-routing-layers`, in `make signoff`) | `signoff-9` |
-| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers after routing and after each ECO; no open or short | `route-7`, `eco-7`, `eco_clock-2`, `signoff-9` |
+| routing | no overflow, no violation | 0 overflow, 0 detailed-route markers after routing and after each ECO; no open or short | `route-7`, `eco-7`, `eco_clock-2`, `release-1` |
 | detours round the macro rows | nets cross the rows on a short path | 41 routed nets over twice their half perimeter and 1 over three times (`route-5`: 107 and 17); `table_addr[4]` at 1.20 times (was 4.00) | `route-7` |
 | clock insertion from the `clk` pad | at most 3.5 ns | 1.92 ns at the falling-edge divider (slow, routed and extracted) | `make check-clock` (`signoff-9`) |
 | clock skew | at most 0.6 ns | 0.26 ns (slow), 0.30 ns (typical and fast) | `make check-clock` (`signoff-9`) |
-| static IR drop | at most 3% per rail | 0.47% on VDD, 0.35% on VSS | `signoff-9` |
-| power, sustained workload | | 64.03 mW (typical corner) | `signoff-9` |
-| DRC, LVS, seal ring and fill | clean | DRC clean, density windows included; LVS clean (26 of 26); extra rule decks not run | `signoff-9` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff-9` |
-| RTL coverage | 90% of lines and branches | 100%, 100% | `signoff-9` |
+| static IR drop | at most 3% per rail | 0.47% on VDD, 0.35% on VSS | `release-1` |
+| power, sustained workload | | 64.03 mW (typical corner) | `release-1` |
+| DRC, LVS, seal ring and fill | clean | DRC clean, density windows included; LVS clean (26 of 26); extra rule decks not run | `release-1` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `release-1` |
+| RTL coverage | 90% of lines and branches | 100%, 100% | `release-1` |
 
 ## Test command
 
@@ -106,3 +108,4 @@ Known weaknesses:
 - The sign-off `rtl` check leaves 255 of 20,683 compare points to 20,000 random cycles.
 - The kit's extra DRC rule decks are not run (the sign-off leaves them out above 10,000 cells). Nothing has been measured on silicon.
 - The sensor's views are written from the analog team's interface figures, not extracted from its layout (`doc/integration.rst`).
+- The signed-off database was built by three `make` runs at three commits (`4c8f645` through routing, `44f1bdb` for the repair round, `c540e1d` for the clock ECO, the GDS and the sign-off). Each stage's stamp hashes its input files, and those files are equal at all three commits for the stages concerned, but no single run at one commit has built every stage from an empty build folder and passed.
