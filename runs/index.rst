@@ -420,6 +420,15 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 0
      - clean; LVS clean; SIGNOFF PASS, 30 checks passed, ``record`` within 2% of ``signoff-9``
      - 45,574 / 881,385 (final)
+   * - ``signoff-10``
+     - ``593a687``
+     - ``make signoff`` from an empty build folder, every stage at one commit
+     - +0.288 (met in every mode and corner)
+     - 0
+     - +0.048
+     - 0
+     - clean; LVS clean; SIGNOFF PASS, 28 checks passed, ``lock`` not applicable in the clone; databases equal to those of ``signoff-9``
+     - 45,574 / 881,385 (final)
 
 The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` and ``7b69796`` (CI) and in ``signoff-1`` and ``signoff-2`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them. ``formal-1`` (``scripts/prove_mutants.sh``, CI step ``ci-formal``) proves the seed-start and step_active mutants equivalent to the RTL by k-induction on their units, with no input assumption. It proves the context store mutant equivalent with the step scheduler as its reader, under the assumption that an update returns at most 64 cycles after its step's last channel (34 to 37 in the design), which is not proved. Each unit also has a control mutation that gives a counterexample.
 

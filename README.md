@@ -6,11 +6,11 @@ Mangabey-POS is a 16-channel gamma-camera event positioner on IHP SG13G2. It rec
 
 The specification is in `doc/`: the interface (`doc/interface.rst`), the plan with the arithmetic, schedule, clocking, floorplan and budgets (`doc/plan.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, listed in `runs/index.rst`.
 
-**Signed off: `signoff-9` ended SIGNOFF PASS with 29 checks passed, and the release run `release-1` (`signoff run --release`) passed the release bars on the same database. This database is release 1.0.** The figures below come from `make signoff` at commit `c540e1d` (`signoff-9`) and from `release-1`, run at `f3d0c2f` on that database; the two runs gave the same figures. Its stages through routing were built by the same command from an empty build folder at `4c8f645` (`route-7`), the repair round at `44f1bdb` after a fix to it (`eco-7`), and the clock ECO at `c540e1d` (`eco_clock-2`). The stamps of those stages hash their input files, which the later commits leave unchanged, so `make signoff` at `c540e1d` rebuilt only the clock ECO, the GDS and the sign-off. A rebuild of every stage at one commit from an empty build folder has not been run since `4c8f645`. Later commits change documents, run records and the pinout script only. The two runs before, `signoff-7` and `signoff-8`, failed on one clock pin at 199 ps and then on the fanout of two clock leaf buffers, both caused by registers that the tree builder hung on branch nets; the clock ECO stage now gives those registers a leaf within the fanout limit.
+**Signed off, release 1.0.** `signoff-10`, one `make signoff` run at commit `593a687` from an empty build folder, built every stage from that commit's files and ended SIGNOFF PASS with 28 checks passed (the `lock` check is not applicable in a clone outside the project folder; it passed in `signoff-9` and `release-1`), with the own checks passing in the same run (`runs/signoff-10.rst`). Its databases of routing, the repair round and the clock ECO are equal bit for bit to those of the earlier build that `signoff-9` (at `c540e1d`) judged, and the release run `release-1` (`signoff run --release`, at `f3d0c2f`) passed the release bars on that same database with 30 checks passed. The figures below are those of `release-1`; `signoff-9` and `signoff-10` gave the same figures. Later commits change the README and run records only. The two sign-off runs before, `signoff-7` and `signoff-8`, failed on one clock pin at 199 ps and then on the fanout of two clock leaf buffers, both caused by registers that the tree builder hung on branch nets; the clock ECO stage now gives those registers a leaf within the fanout limit.
 
 ## Targets
 
-The measured figures are those of the release run `release-1`; `signoff-9`, on the same database, gave the same figures. The own checks' figures come from `make checks` in `signoff-9`.
+The measured figures are those of the release run `release-1`; `signoff-9` and `signoff-10`, on the same database, gave the same figures. The own checks' figures come from `make checks` in `signoff-9` and are equal in `signoff-10`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,9 +53,9 @@ make ci
 | `ci-formal` | `scripts/prove_mutants.sh`: the three mutants that the testbench leaves, proved equivalent to the RTL on their units by k-induction (SymbiYosys), one of them under an update-timing assumption; each unit also has a control mutation that must give a counterexample |
 | `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of -0.43 ns, then once against 0 ns, which it must fail |
 
-A clean clone with an empty HOME passed all seven steps of the time at `a4a301a` (14 minutes). With the eighth, `ci-pinout`, all eight passed at `a2ea479` (17 minutes).
+A clean clone with an empty HOME passed all seven steps of the time at `a4a301a` (14 minutes). With the eighth, `ci-pinout`, all eight passed at `a2ea479` (17 minutes) and at `593a687` (14 minutes, on three cores).
 
-`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. It judges the stage `eco_clock`: routing and finishing (`final`, 62 minutes on twelve threads), one repair round on the routed database (`eco`, 28 minutes), the clock ECO (`eco_clock`, 8 minutes), then the GDS (20 minutes on one core). From an empty build folder the whole command takes about three hours on 15 cores (`route-7`, `eco-7`, `signoff-9`), outside CI. `make signoff SIGNOFF_STAGE=final` or `=eco` judges an earlier stage, and `eco2` and `eco3` are further repair rounds of the same script. `make timing-excerpt` writes the timing excerpt of a sign-off run, and `make picture` the die picture above.
+`make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. It judges the stage `eco_clock`: routing and finishing (`final`, 62 minutes on twelve threads), one repair round on the routed database (`eco`, 28 minutes), the clock ECO (`eco_clock`, 8 minutes), then the GDS (20 minutes on one core). From an empty build folder the whole command takes about three hours on twelve cores (`signoff-10`), outside CI. `make signoff SIGNOFF_STAGE=final` or `=eco` judges an earlier stage, and `eco2` and `eco3` are further repair rounds of the same script. `make timing-excerpt` writes the timing excerpt of a sign-off run, and `make picture` the die picture above.
 
 | own check | what it judges | seen to fail on |
 |---|---|---|
@@ -108,4 +108,3 @@ Known weaknesses:
 - The sign-off `rtl` check leaves 255 of 20,683 compare points to 20,000 random cycles.
 - The kit's extra DRC rule decks are not run (the sign-off leaves them out above 10,000 cells). Nothing has been measured on silicon.
 - The sensor's views are written from the analog team's interface figures, not extracted from its layout (`doc/integration.rst`).
-- The signed-off database was built by three `make` runs at three commits (`4c8f645` through routing, `44f1bdb` for the repair round, `c540e1d` for the clock ECO, the GDS and the sign-off). Each stage's stamp hashes its input files, and those files are equal at all three commits for the stages concerned, but no single run at one commit has built every stage from an empty build folder and passed.
