@@ -53,7 +53,7 @@ make ci
 | `ci-formal` | `scripts/prove_mutants.sh`: the three mutants that the testbench leaves, proved equivalent to the RTL on their units by k-induction (SymbiYosys), one of them under an update-timing assumption; each unit also has a control mutation that must give a counterexample |
 | `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of -0.43 ns, then once against 0 ns, which it must fail |
 
-A clean clone with an empty HOME passed all seven steps of the time at `a4a301a` (14 minutes). With the eighth, `ci-pinout`, all eight passed at `a2ea479` (17 minutes) and at `593a687` (14 minutes, on three cores).
+A clean clone with an empty HOME passed all seven steps of the time at `a4a301a` (14 minutes). With the eighth, `ci-pinout`, all eight passed at `a2ea479` (17 minutes) and at `593a687` (14 minutes, on three cores) and `cf97f37` (13 minutes, on 15 cores).
 
 `make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. It judges the stage `eco_clock`: routing and finishing (`final`, 62 minutes on twelve threads), one repair round on the routed database (`eco`, 28 minutes), the clock ECO (`eco_clock`, 8 minutes), then the GDS (20 minutes on one core). From an empty build folder the whole command takes about three hours on twelve cores (`signoff-10`), outside CI. `make signoff SIGNOFF_STAGE=final` or `=eco` judges an earlier stage, and `eco2` and `eco3` are further repair rounds of the same script. `make timing-excerpt` writes the timing excerpt of a sign-off run, and `make picture` the die picture above.
 
