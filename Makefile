@@ -171,6 +171,19 @@ TIMING_OUT ?= build/timing/$(notdir $(TIMING_RUN))-timing.txt
 timing-excerpt:
 	python3 scripts/timing_excerpt.py --run $(TIMING_RUN) --out $(TIMING_OUT) --openroad "$(OPENROAD) -no_splash -threads 1"
 
+# failing setup endpoints of a sign-off run's database against a grade's func SDC at the slow corner, in a session
+# set up as the sign-off run times it, summarized by kind and unit with a slack histogram
+GRADE_RUN ?= build/signoff/mangabey
+GRADE_SDC ?= constraints/mangabey_func_130.sdc
+GRADE_OUT ?= build/timing/$(notdir $(GRADE_RUN))-grade
+
+.PHONY: grade-endpoints
+grade-endpoints:
+	@mkdir -p $(dir $(GRADE_OUT))
+	GRADE_RUN=$(GRADE_RUN) GRADE_CORNER=slow_1p08V_125C GRADE_SDC=$(GRADE_SDC) GRADE_OUT=$(GRADE_OUT).tsv GRADE_SLACK_MAX=0.3 \
+	  $(OPENROAD) -no_splash -threads 4 scripts/grade_endpoints.tcl
+	python3 scripts/grade_summary.py $(GRADE_OUT).tsv | tee $(GRADE_OUT).txt
+
 # the README picture of the judged stage: pads, macros by bank, sensor, hub and routing
 PICTURE_STAGE ?= $(SIGNOFF_STAGE)
 
