@@ -3,7 +3,8 @@ SHELL := /bin/bash
 
 BUILD := build/flow
 RTL_FILES := $(shell jq -r '.files[]' design.json)
-FUNC_SDC := $(shell jq -r '.flow.sdc[0]' design.json)
+# The flow repairs against the faster grade's func SDC (130 MHz); both grades' sign-offs judge its database.
+FUNC_SDC := constraints/mangabey_func_130.sdc
 SENSOR_VIEWS := views/temp_sensor.lef views/temp_sensor_slow_1p08V_125C.lib views/temp_sensor_fast_1p32V_m40C.lib
 OPENROAD := openroad -no_init -exit
 export FUNC_SDC
@@ -83,7 +84,7 @@ ci-flow-selftest: $(BUILD)/place/mangabey.odb
 	done
 
 # continuous integration: each step runs even when an earlier one failed, and the tally closes the log
-CI_STEPS := ci-function ci-flow ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
+CI_STEPS := ci-function ci-grade ci-flow ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
 
 .PHONY: ci ci-function ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
 ci:
@@ -97,6 +98,21 @@ ci:
 
 ci-function:
 	signoff run signoff/mangabey.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+# The 130 MHz grade: its func SDC and design description are what scripts/grade_sdc.py writes from the 117.5 MHz
+# ones, the generator stops on a base SDC without the core clock, and the locked bench passes at 7.69 ns.
+ci-grade:
+	python3 scripts/grade_sdc.py --check constraints/mangabey_func.sdc 7.69 constraints/mangabey_func_130.sdc \
+	  design.json design-130.json
+	@mkdir -p $(BUILD)/selftest
+	@grep -v "^create_clock -name clk " constraints/mangabey_func.sdc > $(BUILD)/selftest/func_without_clk.sdc
+	@if python3 scripts/grade_sdc.py $(BUILD)/selftest/func_without_clk.sdc 7.69 $(BUILD)/selftest/func_bad.sdc \
+	    2> $(BUILD)/selftest/grade_sdc.log; then echo "grade_sdc: a base SDC without the core clock passed"; exit 1; fi
+	@grep -q "rewrote" $(BUILD)/selftest/grade_sdc.log \
+	  || { echo "grade_sdc: a base SDC without the core clock did not stop on it"; exit 1; }
+	@echo "grade_sdc: a base SDC without the core clock stopped the generator as it must"
+	signoff validate signoff/mangabey-130.toml
+	signoff run signoff/mangabey-130.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-130
 
 ci-early: $(BUILD)/place/mangabey.odb
 	signoff run signoff/mangabey.toml --early $(BUILD)/place/mangabey.odb --out build/signoff/ci-early
@@ -162,6 +178,23 @@ signoff: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
 	if [ $$status -eq 0 ] && tail -n 1 build/signoff/verdict.log | grep -q "^SIGNOFF PASS"; then \
 	  $${MAKE:-make} --no-print-directory views || status=1; \
 	else echo "views not written: the sign-off did not pass"; fi; exit $$status
+
+# The 130 MHz grade's sign-off on the same database and GDS, then the own checks that depend on the grade (the
+# clock tree against its SDC, and current density from its run's power), and its hand-off views once both pass.
+# Scan, four-state, routing layers and stranded diodes use no clock period, and 'make signoff' runs them on
+# the same database.
+.PHONY: signoff-130 checks-130
+signoff-130: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
+	mkdir -p build/signoff; status=0; signoff run signoff/mangabey-130.toml -D stage=$(SIGNOFF_STAGE) -j 12 --record \
+	  --out build/signoff/mangabey-130 | tee build/signoff/verdict-130.log || status=$$?; \
+	$${MAKE:-make} --no-print-directory -k checks-130 || status=1; \
+	if [ $$status -eq 0 ] && tail -n 1 build/signoff/verdict-130.log | grep -q "^SIGNOFF PASS"; then \
+	  $${MAKE:-make} --no-print-directory views VIEWS=build/views-130 VIEWS_SDC=constraints/mangabey_func_130.sdc || status=1; \
+	else echo "views not written: the sign-off did not pass"; fi; exit $$status
+
+checks-130:
+	$${MAKE:-make} --no-print-directory -k check-clock check-current-density CHECKS=build/checks-130 \
+	  CHECK_SDC=constraints/mangabey_func_130.sdc SIGNOFF_OUT=build/signoff/mangabey-130
 
 # excerpt of a sign-off run's timing for runs/, with the port and sensor budgets timed again one corner a session
 TIMING_RUN ?= build/signoff/mangabey

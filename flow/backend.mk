@@ -1,7 +1,11 @@
 BACKEND_THREADS ?= 12
 BACKEND_CPUS ?= 0-11
 OPENROAD_BACKEND := taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads $(BACKEND_THREADS)
-VIEWS := build/views
+# The views of the 117.5 MHz grade; 'make views VIEWS=build/views-130 VIEWS_SDC=constraints/mangabey_func_130.sdc'
+# writes those of the 130 MHz grade from the same database.
+VIEWS ?= build/views
+VIEWS_SDC ?= constraints/mangabey_func.sdc
+export VIEWS_SDC
 VIEW_CORNERS := slow typ fast
 
 .PHONY: cts route finish gds eco eco-gds eco_clock eco_clock-gds eco2 eco2-gds eco3 eco3-gds views
@@ -106,14 +110,14 @@ $(BUILD)/eco3/mangabey.gds: $(BUILD)/eco3/mangabey.def flow/gds.py flow/settings
 VIEWS_ODB := $(BUILD)/$(SIGNOFF_STAGE)/mangabey.odb
 export VIEWS_ODB
 
-$(VIEWS)/inputs.sha256: FORCE flow/views.tcl flow/settings.tcl $(VIEWS_ODB) $(FUNC_SDC)
+$(VIEWS)/inputs.sha256: FORCE flow/views.tcl flow/settings.tcl $(VIEWS_ODB) $(VIEWS_SDC)
 	$(call stamp,kit extract views)
 
 $(VIEWS)/mangabey.lef: $(VIEWS)/inputs.sha256
-	$(call timed,$(OPENROAD_BACKEND) flow/views.tcl,views)
+	$(call timed,VIEWS_OUT=$(VIEWS) $(OPENROAD_BACKEND) flow/views.tcl,views)
 
 $(VIEWS)/mangabey_%.lib: $(VIEWS)/inputs.sha256
-	$(call timed,VIEWS_CORNER=$* $(OPENROAD_BACKEND) flow/views.tcl,views_$*)
+	$(call timed,VIEWS_OUT=$(VIEWS) VIEWS_CORNER=$* $(OPENROAD_BACKEND) flow/views.tcl,views_$*)
 
 $(VIEWS)/mangabey.gds: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
 	@mkdir -p $(@D)

@@ -14,6 +14,7 @@ foreach {name value} {
   cts_balance_tolerance 0.08
   cts_setup_margin 0.1
   cts_hold_margin 0.05
+  cts_sram_advance 0.0
 } {
   if {![info exists $name]} {
     set $name $value
@@ -471,6 +472,9 @@ foreach iterm $other_gates {
 set divider_inverter [[[$divider_clock getNet] getFirstOutput] getInst]
 dict set groups divider [list [$divider_inverter findITerm A] [list [$divider_clock getName]]]
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+# An SRAM clock pin is balanced to cts_sram_advance ahead of the latest group (useful skew): its read path
+# gains that much, and its address, data and enable inputs, with over 5 ns of setup slack, give it up.
+set advance [dict create]
 foreach {macro clock_pin gate_pins} $sram_leaves {
   set registers {}
   foreach iterm $gate_pins {
@@ -479,6 +483,7 @@ foreach {macro clock_pin gate_pins} $sram_leaves {
   set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
   dict set groups "[$leaf getName] gates" [list [$leaf findITerm A] $registers]
   dict set groups [$macro getName] [list $clock_pin [list [$clock_pin getName]]]
+  dict set advance [$macro getName] $cts_sram_advance
 }
 dict for {name group} $groups {
   if {[llength [lindex $group 1]] == 0} {
@@ -497,7 +502,7 @@ for {set round 0} {$round < 8} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set changed 0
   dict for {name mean} $means {
-    set deficit [expr {$latest - $mean}]
+    set deficit [expr {$latest - $mean - ([dict exists $advance $name] ? [dict get $advance $name] : 0.0)}]
     puts [format "balance round %d: %-50s mean %.3f ns, short by %.3f ns" $round $name $mean $deficit]
     set cell ""
     foreach {candidate delay} $delay_cells {
@@ -557,12 +562,18 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
 # Both corners share this session, so the forwarded clock's latency mixes them at the record outputs and shows
-# hold misses that sign-off, one corner at a time, does not see. flow/record_timing.tcl judges those ports.
-set_false_path -hold -to [get_ports {evt_out_data[*] evt_out_frame}]
+# misses that sign-off, one corner at a time, does not see. flow/record_timing.tcl judges those ports. At the
+# 130 MHz target the setup repair read -1.18 ns there, spent its passes on it and strung 51 buffers on a divider
+# path that was met before (grade-2), so both checks at those ports are left out here, as on the routed database.
+set_false_path -to [get_ports {evt_out_data[*] evt_out_frame}]
+repair_setup_without_chains -setup_margin $cts_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $cts_hold_margin -verbose
-
+detailed_placement
+# Legalizing the repairs' cells in the dense hub took 0.2 to 0.4 ns back from the interpolator's held_4 paths
+# (grade-2): one more setup repair, by sizing and pin swaps alone, and a second legalization.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_buffering
 detailed_placement
 check_placement -verbose
 global_connect

@@ -41,6 +41,64 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# read registers beside their SRAM's data-out pins
+# The plan keeps each read register within 30 um of its data-out pin (Mangabey-POS architecture, section Timing
+# budget). Left to the global placer, which pulls them towards the hub that reads them, they sat a median of
+# 217 um and up to 1.1 mm away in release-1, behind three repair buffers, and the SRAM read paths were the bulk
+# of the 130 MHz misses (grade-1). Each register goes one or two rows off its pin, by even and odd bit, on the
+# side that faces the logic band; the legalizer then takes it to the nearest free site. Its data leaves with
+# over 2 ns of slack towards the hub.
+proc place_read_registers {} {
+  upvar #0 kit_sram sram kit_row_height row_height floorplan_macro_halo halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set placed 0
+  set moved 0.0
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram} {
+      continue
+    }
+    set prefix [string range [$macro getName] 0 end-[string length u_macro]]
+    set registers [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string equal -length [string length $prefix] $prefix $name]
+          && [regexp {^read_data\\\[(\d+)\\\]} [string range $name [string length $prefix] end] -> bit]} {
+        dict set registers $bit $inst
+      }
+    }
+    if {[dict size $registers] != 64} {
+      utl::error FLW 112 "[$macro getName]: [dict size $registers] read registers found, 64 expected"
+    }
+    set box [$macro getBBox]
+    dict for {bit inst} $registers {
+      set pin [$macro findITerm "A_DOUT\[$bit\]"]
+      if {$pin eq "NULL"} {
+        utl::error FLW 113 "[$macro getName]: no pin A_DOUT\[$bit\]"
+      }
+      set pin_box [$pin getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set rows [expr {1 + $bit % 2}]
+      if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+        set y [expr {[$box yMin] - round(($halo + $rows * $row_height) * $dbu)}]
+      } else {
+        set y [expr {[$box yMax] + round(($halo + ($rows - 1) * $row_height) * $dbu)}]
+      }
+      set x [expr {$pin_x - $width / 2}]
+      lassign [$inst getLocation] old_x old_y
+      set moved [expr {$moved + (abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr placed
+    }
+  }
+  puts [format "read registers: %d placed beside their data-out pins, %.0f um moved in all" $placed $moved]
+}
+place_read_registers
+
 # The hub region is measured, not enforced. The global placer counts every fixed macro against a
 # region's area and diverges (GPL-0304), and legalizing with the hub as a group ran 21 minutes and
 # left 3,710 cells unplaced.
@@ -102,10 +160,14 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# Setup repair is bounded to the worst path and 20 passes: with every endpoint in scope it ran
+# Setup repair is bounded to the worst path and 100 passes (19 s): with every endpoint in scope it ran
 # for over ten minutes on this design without finishing a pass.
+# The record outputs are timed against the forwarded clock, which is ideal here, so they read about 2 ns short
+# and took every pass of the repair for themselves (grade-2). They are left out of it and of this stage's reports;
+# the placed timing check (scripts/place_record_timing.tcl) judges them with the forwarded clock's path counted.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 0 -max_passes 20
+set_false_path -setup -to [get_ports {evt_out_data[*] evt_out_frame}]
+repair_timing -setup -repair_tns 0 -max_passes 100
 detailed_placement
 
 check_placement -verbose

@@ -117,7 +117,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
 if {[sta::worst_slack -max] < $route_setup_margin || [sta::worst_slack -min] < $route_hold_margin} {
-  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  repair_setup_without_chains -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin
 }
 # The setup repair lengthens nets after the first electrical repair (four SRAM write-data nets in route-3).

@@ -37,7 +37,9 @@ set kit_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg1
 set synth_top mangabey
 # the hub keeps its hierarchy so that the floorplan finds its cells by name
 set synth_kept_modules {event_loader context_store step_scheduler interpolator newton_solver sram_512x64 clock_gate clock_mux sync_2ff reset_sync}
-set synth_clock_period_ps 8510
+# The flow builds one database for both speed grades, so synthesis and every repair aim at the faster one
+# (130 MHz, 7.69 ns); the 117.5 MHz grade's sign-off judges the same database against 8.51 ns.
+set synth_clock_period_ps 7690
 # the area script of the stock flow maps for delay, which met timing on this kit where the default did not
 set synth_abc_script {+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c}
 
@@ -134,6 +136,12 @@ proc read_estimate_rc {args} {
   set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$args
 }
 
+# clock tree
+# Each SRAM clock pin runs this far ahead of the registers (ns at the slow corner): the read paths of the 130 MHz
+# grade missed by up to 0.53 ns (grade-1) while the SRAM inputs kept over 5 ns of setup slack. The skew cap of
+# 0.6 ns over every sink, SRAM pins included, bounds it.
+set cts_sram_advance 0.25
+
 # placement
 set place_density 0.72
 set place_timing_driven 1
@@ -141,3 +149,69 @@ set place_forward_buffer sg13g2_buf_16
 
 # routing
 set route_signal_layers Metal2-Metal5
+
+# Chains of setup-repair buffers
+# repair_timing -setup can string dozens of one-load rebuffer* cells in a row on one path and then fail on it: at
+# the 130 MHz target the tree stage's repair left 51 sg13g2_buf_1 in a chain on a divider path that had met
+# (-1.32 ns, grade-2). Every chain of at least min_length such buffers, each driving only the next, is removed
+# whole; the repairs that follow see the path again without it. Returns the number of buffers removed.
+proc remove_rebuffer_chains {{min_length 4}} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *rebuffer* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {[string match *rebuffer* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      dict set next $name [$load getName]
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set names {}
+  set chains 0
+  dict for {head -} $next {
+    if {[dict exists $has_previous $head]} {
+      continue
+    }
+    set chain [list $head]
+    set name $head
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+      incr chains
+    }
+  }
+  # remove_buffers with no argument would strip every buffer, the clock tree too
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "rebuffer chains: $chains of $min_length or more buffers, [llength $names] buffers removed"
+  return [llength $names]
+}
+
+# A setup repair whose buffer chains are removed and repaired again without new buffers, so that none is left.
+proc repair_setup_without_chains {args} {
+  repair_timing -setup {*}$args
+  if {[remove_rebuffer_chains] > 0} {
+    repair_timing -setup {*}$args -skip_buffering
+  }
+}

@@ -40,8 +40,10 @@ if {$corner ne ""} {
     read_liberty $lib
   }
 }
+# The views of each speed grade take its own func SDC (VIEWS_SDC), on the same database.
+set sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : $::env(FUNC_SDC)}]
 set ::clock_tree_built 1
-source $::env(FUNC_SDC)
+source $sdc
 set_propagated_clock [all_clocks]
 
 if {$corner eq ""} {
@@ -70,7 +72,8 @@ if {$corner eq ""} {
 
   # Every mode goes out as written in constraints/. The timer's own copy of func names the routed netlist's
   # objects and keeps the clocks propagated.
-  foreach mode {func shift capture} {
+  file copy -force $sdc $out/[file tail $sdc]
+  foreach mode {shift capture} {
     file copy -force constraints/mangabey_$mode.sdc $out/mangabey_$mode.sdc
   }
   write_sdc -no_timestamp $out/mangabey_func_routed.sdc

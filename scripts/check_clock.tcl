@@ -11,7 +11,7 @@ if {![info exists kit_libs_typ]} {
 set insertion_limit 3.5
 set skew_limit 0.6
 set corners {slow typ fast}
-set work build/checks/clock
+set work [expr {[info exists ::env(CLOCK_WORK)] ? $::env(CLOCK_WORK) : "build/checks/clock"}]
 file mkdir $work
 
 if {[info exists ::env(ROUTED_DB)]} {

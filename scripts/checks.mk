@@ -1,7 +1,9 @@
 .PHONY: checks check-scan check-scan-placed check-scan-routed check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 SIGNOFF_OUT ?= build/signoff/mangabey
+# the func SDC of the grade that the clock check judges (the flow's FUNC_SDC is that of the 130 MHz grade)
+CHECK_SDC ?= constraints/mangabey_func.sdc
 
 checks: check-scan check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes
 
@@ -28,12 +30,12 @@ check-four-state:
 # the routed tree of the signed-off stage, with extracted parasitics
 check-clock: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.odb
 	@mkdir -p $(CHECKS)
-	ROUTED_DB=$< $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(CHECKS)/clock.log
+	ROUTED_DB=$< FUNC_SDC=$(CHECK_SDC) CLOCK_WORK=$(CHECKS)/clock $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(CHECKS)/clock.log
 
 # reads the IR check's files, so a full signoff run must come first
 check-current-density:
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_current_density.py $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/current_density.log
+	python3 scripts/check_current_density.py $(SIGNOFF_OUT) --work $(CHECKS)/current_density 2>&1 | tee $(CHECKS)/current_density.log
 
 # The specification keeps every signal and clock wire on Metal1 to Metal5, and the sign-off routing check has no
 # item for it, so this one judges the routed wires. It must also fail once with the top layer lowered to Metal4.

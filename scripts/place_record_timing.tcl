@@ -1,5 +1,6 @@
 # Placed timing with the forwarded clock's own path counted (the placement target of the specification: worst
-# setup slack at the slow corner not below -0.43 ns, 5% of the period).
+# setup slack at the slow corner not below 5% of the period: -0.38 ns at the 130 MHz grade's 7.69 ns, which the flow
+# aims at, and -0.43 ns at 8.51 ns).
 #
 # The placement stage (flow/place.tcl) judges every clock as ideal. The record outputs are timed against
 # evt_out_clk at its pad, which the falling-edge divider, its buffer and the output pad drive from clk: with ideal
@@ -9,10 +10,10 @@
 # the pad count on the capture side as they do once the tree is built. The launch side keeps the ideal core clock,
 # as every other path at placement does. The report gives both readings. The check fails when a reading is missing
 # or when the design's worst setup slack with the forwarded clock counted is below PLACE_SETUP_TARGET (default
-# -0.43 ns).
+# 5% of the core clock's period in FUNC_SDC).
 source flow/settings.tcl
 set db [expr {[info exists ::env(PLACE_DB)] ? $::env(PLACE_DB) : "build/flow/place/mangabey.odb"}]
-set target [expr {[info exists ::env(PLACE_SETUP_TARGET)] ? $::env(PLACE_SETUP_TARGET) : -0.43}]
+set target [expr {[info exists ::env(PLACE_SETUP_TARGET)] ? $::env(PLACE_SETUP_TARGET) : ""}]
 set report [expr {[info exists ::env(PLACE_RECORD_REPORT)] ? $::env(PLACE_RECORD_REPORT) : \
   "build/flow/place/record_timing.rpt"}]
 
@@ -21,6 +22,14 @@ foreach lib $kit_libs_slow {
 }
 read_db $db
 read_sdc $::env(FUNC_SDC)
+# Without PLACE_SETUP_TARGET the target is 5% of the core clock's period in the SDC read (-0.38 ns at 7.69 ns).
+if {$target eq ""} {
+  set core_clock [get_clocks -quiet clk]
+  if {[llength $core_clock] != 1} {
+    utl::error FLW 133 "no core clock clk in $::env(FUNC_SDC)"
+  }
+  set target [expr {-0.05 * [get_property $core_clock period]}]
+}
 source $kit_platform/setRC.tcl
 estimate_parasitics -placement
 
