@@ -199,10 +199,13 @@ checks-130:
 # excerpt of a sign-off run's timing for runs/, with the port and sensor budgets timed again one corner a session
 TIMING_RUN ?= build/signoff/mangabey
 TIMING_OUT ?= build/timing/$(notdir $(TIMING_RUN))-timing.txt
+# the 130 MHz grade: TIMING_RUN=build/signoff/mangabey-130 TIMING_SDC=constraints/mangabey_func_130.sdc
+TIMING_SDC ?= constraints/mangabey_func.sdc
 
 .PHONY: timing-excerpt
 timing-excerpt:
-	python3 scripts/timing_excerpt.py --run $(TIMING_RUN) --out $(TIMING_OUT) --openroad "$(OPENROAD) -no_splash -threads 1"
+	python3 scripts/timing_excerpt.py --run $(TIMING_RUN) --out $(TIMING_OUT) --sdc $(TIMING_SDC) \
+	  --openroad "$(OPENROAD) -no_splash -threads 1"
 
 # failing setup endpoints of a sign-off run's database against a grade's func SDC at the slow corner, in a session
 # set up as the sign-off run times it, summarized by kind and unit with a slack histogram

@@ -99,6 +99,50 @@ proc place_read_registers {} {
 }
 place_read_registers
 
+# pipeline registers beside the driver of their data input
+# The interpolator's held_4 registers sat 300 to 600 um from the gate that computes them, next to the
+# accumulators that read them: at 7.69 ns their inputs missed by 0.66 ns at global route while their outputs kept
+# 1.17 ns of slack (grade-3). Each register of place_driver_patterns goes to its data input's driver; the
+# legalizer then takes it to the nearest free site, and the repairs buffer the longer net it drives.
+proc place_beside_drivers {patterns} {
+  set block [ord::get_db_block]
+  set placed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      utl::error FLW 114 "$name: no data input net"
+    }
+    set driver ""
+    foreach iterm [[$data getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 115 "$name: no driver on its data input"
+    }
+    lassign [$driver getLocation] x y
+    $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    incr placed
+  }
+  if {$placed == 0} {
+    utl::error FLW 116 "no register matches $patterns"
+  }
+  puts "registers beside their data input's driver: $placed"
+}
+place_beside_drivers $place_driver_patterns
+
 # The hub region is measured, not enforced. The global placer counts every fixed macro against a
 # region's area and diverges (GPL-0304), and legalizing with the hub as a group ran 21 minutes and
 # left 3,710 cells unplaced.

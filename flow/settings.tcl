@@ -146,6 +146,8 @@ set cts_sram_advance 0.25
 set place_density 0.72
 set place_timing_driven 1
 set place_forward_buffer sg13g2_buf_16
+# registers placed beside the driver of their data input after global placement (flow/place.tcl)
+set place_driver_patterns {u_core.u_interpolator/held_4*}
 
 # routing
 set route_signal_layers Metal2-Metal5
