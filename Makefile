@@ -168,11 +168,14 @@ export SIGNOFF_STAGE
 # the project's own sign-off scripts
 -include scripts/checks.mk
 
+# jobs of one sign-off run; 7 lets the two grades' runs go side by side on 15 cores
+SIGNOFF_JOBS ?= 12
+
 # the whole sign-off: rebuild to GDS, run the command, then the own scripts, which read its output, and the
 # hand-off views once both pass
 .PHONY: signoff
 signoff: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
-	mkdir -p build/signoff; status=0; signoff run signoff/mangabey.toml -D stage=$(SIGNOFF_STAGE) -j 12 --record --out build/signoff/mangabey \
+	mkdir -p build/signoff; status=0; signoff run signoff/mangabey.toml -D stage=$(SIGNOFF_STAGE) -j $(SIGNOFF_JOBS) --record --out build/signoff/mangabey \
 	  | tee build/signoff/verdict.log || status=$$?; \
 	$${MAKE:-make} --no-print-directory -k checks || status=1; \
 	if [ $$status -eq 0 ] && tail -n 1 build/signoff/verdict.log | grep -q "^SIGNOFF PASS"; then \
@@ -185,7 +188,7 @@ signoff: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
 # the same database.
 .PHONY: signoff-130 checks-130
 signoff-130: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
-	mkdir -p build/signoff; status=0; signoff run signoff/mangabey-130.toml -D stage=$(SIGNOFF_STAGE) -j 12 --record \
+	mkdir -p build/signoff; status=0; signoff run signoff/mangabey-130.toml -D stage=$(SIGNOFF_STAGE) -j $(SIGNOFF_JOBS) --record \
 	  --out build/signoff/mangabey-130 | tee build/signoff/verdict-130.log || status=$$?; \
 	$${MAKE:-make} --no-print-directory -k checks-130 || status=1; \
 	if [ $$status -eq 0 ] && tail -n 1 build/signoff/verdict-130.log | grep -q "^SIGNOFF PASS"; then \

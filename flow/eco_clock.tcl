@@ -12,6 +12,8 @@ foreach {name value} [subst {
   eco_clock_out build/flow/eco_clock
   eco_clock_threads 12
   eco_clock_fanout_limit 8
+  eco_clock_skew_patterns {}
+  eco_clock_skew_cell sg13g2_dlygate4sd1_1
   finish_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -103,7 +105,7 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $moves] == 0} {
-  utl::error FLW 702 "no register on a branch net of the clock tree"
+  puts "eco_clock: no register on a branch net of the clock tree"
 }
 set moved 0
 set buffered 0
@@ -151,8 +153,74 @@ foreach move $moves {
   }
 }
 
-# The new leaf buffers are legalized with every other cell locked, and the fillers are placed again after routing.
-if {$buffered > 0} {
+# useful skew
+# The registers of eco_clock_skew_patterns take their clock through one delay cell of eco_clock_skew_cell for each
+# leaf net, placed at the centre of its registers. At 7.69 ns the interpolator's held_4 registers missed by up to
+# 0.63 ns after routing, on a 16-bit multiply that starts at operand_4a and operand_4b, while their own outputs kept
+# about 0.5 ns (grade-4); the 117.5 MHz grade keeps 0.82 ns more on both.
+set delayed 0
+set skewed {}
+foreach inst [$block getInsts] {
+  foreach pattern $eco_clock_skew_patterns {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend skewed $inst
+      break
+    }
+  }
+}
+if {[llength $eco_clock_skew_patterns] > 0 && [llength $skewed] == 0} {
+  utl::error FLW 708 "no register matches $eco_clock_skew_patterns"
+}
+set by_leaf [dict create]
+foreach inst $skewed {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    utl::error FLW 709 "[$inst getName] has no clock net"
+  }
+  dict lappend by_leaf [[$clock_pin getNet] getName] $inst
+}
+dict for {leaf_name insts} $by_leaf {
+  set leaf [$block findNet $leaf_name]
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [get_pins "[$inst getName]/CLK"]
+  }
+  set name eco_clock_skew_$delayed
+  insert_buffer -buffer_cell $eco_clock_skew_cell -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $insts] / $units}] [expr {$sum_y / [llength $insts] / $units}]] \
+    -buffer_name $name -net_name ${name}_net
+  set output [[[lindex $insts 0] findITerm CLK] getNet]
+  set new "NULL"
+  if {$output ne "NULL" && $output ne $leaf} {
+    foreach driver [$output getITerms] {
+      if {[$driver isOutputSignal]} {
+        set new [$driver getInst]
+      }
+    }
+  }
+  if {$new eq "NULL" || [[$new getMaster] getName] ne $eco_clock_skew_cell} {
+    utl::error FLW 710 "insert_buffer gave the registers on $leaf_name no delay cell"
+  }
+  foreach inst $insts {
+    if {[[$inst findITerm CLK] getNet] ne $output} {
+      utl::error FLW 711 "[$inst getName] is not behind the delay cell [$new getName]"
+    }
+  }
+  $output setSigType CLOCK
+  dict set touched $leaf_name $leaf
+  dict set touched [$output getName] $output
+  puts "eco_clock: [llength $insts] registers on $leaf_name behind the delay cell [$new getName] ($eco_clock_skew_cell)"
+  incr delayed
+}
+
+# The new leaf buffers and delay cells are legalized with every other cell locked, and the fillers are placed again
+# after routing.
+if {$buffered + $delayed > 0} {
   remove_fillers
   set kept {}
   foreach inst [$block getInsts] {
@@ -197,7 +265,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco_clock: $moved registers moved to a leaf, $buffered given a leaf of their own, [dict size $touched] nets to route again"
+puts "eco_clock: $moved registers moved to a leaf, $buffered given a leaf of their own, $delayed delay cells for useful skew, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 detailed_route -output_drc $out/drc.rpt -verbose 1
@@ -219,7 +287,7 @@ set antennas [check_antennas]
 if {$antennas > 0} {
   utl::error FLW 705 "$antennas antenna violations after the clock ECO"
 }
-if {$buffered > 0} {
+if {$buffered + $delayed > 0} {
   filler_placement $finish_fill_cells
   check_placement
 }

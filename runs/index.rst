@@ -431,6 +431,33 @@ One row for each run that decided something. Timing is at the slow corner with t
      - 45,574 / 881,385 (final)
 
 The testbench, coverage and mutant figures come from the CI step ``ci-function`` on each commit: all ten runs pass, 128.00 cycles per event; at ``cb3c6e1`` and ``7b69796`` (CI) and in ``signoff-1`` and ``signoff-2`` lines and branches are 100% covered and 93.3% of mutants are caught (95.0% in control logic). In both runs three mutants survive: a redundant seed-start condition in the solver; a waiting flag in the context store that the fixed slot rotation hides; and a lost reset on the step scheduler's step_active register, which is loaded in the first cycle after reset, before any channel can issue, so no output can show it. Earlier runs had a lost reset on the interpolator's bank_word register in place of the last one. No stimulus from the specification was found for them. ``formal-1`` (``scripts/prove_mutants.sh``, CI step ``ci-formal``) proves the seed-start and step_active mutants equivalent to the RTL by k-induction on their units, with no input assumption. It proves the context store mutant equivalent with the step scheduler as its reader, under the assumption that an update returns at most 64 cycles after its step's last channel (34 to 37 in the design), which is not proved. Each unit also has a control mutation that gives a counterexample.
+   * - ``grade-1``
+     - ``9ef2fc3`` on ``eco_clock-2``
+     - release 1.0 database timed against the 130 MHz SDC (7.69 ns), slow corner
+     - -0.532 (299 endpoints: 230 SRAM read, 33 interpolator, 36 solver)
+     - -69.4
+     - +0.077 (fast, func)
+     -
+     -
+     - 45,574 / 881,385 (final)
+   * - ``grade-2``
+     - ``aefacb0`` (work tree before it)
+     - placement and clock tree of the flow aimed at 130 MHz
+     - -0.318 placed with the forwarded clock counted (baseline -1.087); -0.16 after the tree (two-corner estimate)
+     - -3.40 placed
+     - +0.04 after the tree
+     -
+     -
+     - 45,574 / 881,385 (synthesis, the same netlist)
+   * - ``grade-3``
+     - ``6d7232c`` (work tree before it)
+     - global route of ``grade-2``; placement and tree with ``held_4`` beside its input logic
+     - ``grade-2`` at global route -1.00 (two-corner GR estimate); with the change -0.318 placed, +0.03 after the tree
+     - -2.83 placed
+     - +0.04 after the tree
+     - 0 (``grade-2``)
+     -
+     - 45,574 / 881,385 (synthesis)
 
 The signed-off database of the current flow is that of ``eco_clock-2``: ``route-7`` (from an empty build folder at ``4c8f645``), the one repair round ``eco-7`` and the clock ECO ``eco_clock-2``. ``signoff-9`` judged it SIGNOFF PASS with 29 checks passed, and ``release-1`` passed the release bars on it (30 checks, the ``record`` check included); it is release 1.0 (``runs/signoff-9.rst``, ``runs/release-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-7`` and ``signoff-8`` judged the repair round and the first clock ECO and failed on one clock pin and on the fanout of two leaf buffers. Before ``route-7``, the routed database was that of ``eco-6``: ``route-5`` (the rebuild of ``route-4``) and the three repair rounds ``eco-4``, ``eco-5`` and ``eco-6``, judged by ``signoff-4``, ``signoff-5`` and ``signoff-6`` (``runs/signoff-6.rst``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. ``signoff-6`` ended OPEN with 28 checks passed: only the ``routing`` check's ``top_layer`` item stayed open, on its ``tool:`` row, which the later lock removed. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
 

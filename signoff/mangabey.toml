@@ -2,8 +2,8 @@ include = "signoff/mangabey.limits.toml"
 design = "design.json"
 patience = 3
 
-# the routed stage to judge: eco_clock, the repair round with three registers moved off branch nets of the clock
-# tree; final or eco before it
+# the routed stage to judge: eco_clock, the repair round after the clock ECO (registers moved off branch nets of the
+# clock tree, and delay cells for useful skew where settings.tcl names registers); final or eco before it
 [vars]
 stage = "eco_clock"
 
