@@ -309,6 +309,56 @@ The figures are those of run release-1, on the workload run (``test=workload``, 
 
 The activity comes from a simulation without cell delays, so glitch power is left out. The IR drop is static, fed from the four VDD and four VSS pads, and leaves out the pads' own current. The sensor draws only the leakage of its Liberty file, so its power and the AVDD and AVSS drop are estimates until its own views arrive.
 
+130 MHz speed grade
+-------------------
+
+This grade is not released: its sign-off on the present database, run signoff130-1, ended OPEN on setup. The slow corner misses the 7.69 ns period by 0.596 ns inside the interpolator. The figures below show what the board would see from this database. They are not a data sheet.
+
+The grade changes only the core clock. ``clk`` runs at 7.69 ns (130 MHz) and ``evt_out_clk`` at 15.38 ns (65 MHz), still ``clk`` divided by 2 on its falling edge. The chip completes one event every 128 cycles, 1.016 M events/s. ``evt_in_clk``, ``ring_clk``, the test modes, the pads and every board budget and load stay as in the tables above. The grade's constraints are ``constraints/mangabey_func_130.sdc``. Besides the clock, they scale the clock-domain bounds of one and two core periods to 7.69 and 15.38 ns, and the record outputs keep their multicycle, which gives an 11.54 ns setup relation at this period.
+
+Board-side slacks, the worst over the three corners in run signoff130-1 (``runs/signoff130-1-timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - delay max, min
+     - load
+     - setup, hold slack
+   * - ``evt_in_data[7:0]``, ``evt_in_frame``
+     - ``evt_in_clk``
+     - input 4.5 ns, 1.0 ns
+     -
+     - 1.420 ns, 0.306 ns
+   * - ``evt_in_busy``
+     - ``evt_in_clk``
+     - output 3.0 ns, -1.0 ns
+     - 10 pF
+     - 0.490 ns, 1.037 ns
+   * - ``evt_out_data[7:0]``, ``evt_out_frame``
+     - ``evt_out_clk``
+     - output 7.5 ns, -1.0 ns
+     - 10 pF
+     - 2.615 ns, 1.246 ns
+   * - ``ring_in``, ``ring_update``
+     - ``ring_clk``
+     - input 45 ns, 0 ns
+     -
+     - 45.954 ns, 0.406 ns
+   * - ``ring_out``
+     - ``ring_clk``
+     - output 50 ns, 0 ns
+     - 5 pF
+     - 40.062 ns, 3.279 ns
+   * - ``alert``
+     - ``ring_clk``
+     - output 50 ns, 0 ns
+     - 5 pF
+     - 39.986 ns, 3.282 ns
+
+The record outputs keep 2.615 ns of setup against the receiver's 7.5 ns at 65 MHz. The input bus at ``evt_in_clk`` keeps 1.420 ns. The bus crosses into ``clk`` through the FIFO, and the bound of one core period on that crossing is met. At the typical corner, on the workload run with ``clk`` at 7.69 ns, the database draws 68.30 mW, of which 24.57 mW is pads and 20.87 mW is the clock network. The static IR drop is 0.47% on VDD and 0.38% on VSS, and the worst DC current density is 27.1% of the technology LEF's limit (``make checks-130``). The same database at 117.5 MHz, run signoff-11, draws 63.88 mW with 0.43% and 0.35% of drop.
+
 Not run
 -------
 

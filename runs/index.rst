@@ -458,8 +458,44 @@ The testbench, coverage and mutant figures come from the CI step ``ci-function``
      - 0 (``grade-2``)
      -
      - 45,574 / 881,385 (synthesis)
+   * - ``grade-4``
+     - ``a88a695`` (flow of ``6d7232c``)
+     - routing, repair round and clock ECO of the flow aimed at 130 MHz
+     - -0.60 (130 MHz SDC, extracted, two-corner report); -0.82 at global route
+     - -4.09
+     - +0.01
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 45,574 / 881,385 (synthesis)
+   * - ``grade-5``
+     - ``a88a695``, scratch settings
+     - clock ECO with a delay cell ahead of the ``held_4`` registers (not signed off)
+     - -0.27 (130 MHz SDC, extracted, two-corner report)
+     -
+     - -0.04 (scan inputs of four ``held_4`` registers)
+     - 0
+     - 0 router markers; clock skew 0.493 ns
+     - 45,574 / 881,385 (synthesis)
+   * - ``signoff-11``
+     - ``a88a695`` on ``grade-4``
+     - ``make signoff`` (117.5 MHz), own checks and views
+     - +0.224 (met in every mode and corner)
+     - 0
+     - +0.006
+     - 0
+     - clean; LVS clean; SIGNOFF PASS, 29 checks passed
+     - 45,574 / 880,093 (final)
+   * - ``signoff130-1``
+     - ``a88a695`` on ``grade-4``
+     - ``make signoff-130`` (130 MHz) on the same database and GDS
+     - -0.596 (func, slow corner; 11 endpoints)
+     - -4.05
+     - +0.006
+     - 0
+     - clean; LVS clean; SIGNOFF OPEN, 27 passed, ``slack`` on its pending row
+     - 45,574 / 880,093 (final)
 
-The signed-off database of the current flow is that of ``eco_clock-2``: ``route-7`` (from an empty build folder at ``4c8f645``), the one repair round ``eco-7`` and the clock ECO ``eco_clock-2``. ``signoff-9`` judged it SIGNOFF PASS with 29 checks passed, and ``release-1`` passed the release bars on it (30 checks, the ``record`` check included); it is release 1.0 (``runs/signoff-9.rst``, ``runs/release-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-7`` and ``signoff-8`` judged the repair round and the first clock ECO and failed on one clock pin and on the fanout of two leaf buffers. Before ``route-7``, the routed database was that of ``eco-6``: ``route-5`` (the rebuild of ``route-4``) and the three repair rounds ``eco-4``, ``eco-5`` and ``eco-6``, judged by ``signoff-4``, ``signoff-5`` and ``signoff-6`` (``runs/signoff-6.rst``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. ``signoff-6`` ended OPEN with 28 checks passed: only the ``routing`` check's ``top_layer`` item stayed open, on its ``tool:`` row, which the later lock removed. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
+The database of the current flow is that of ``grade-4``, aimed at the 130 MHz grade: ``signoff-11`` judged it SIGNOFF PASS at 117.5 MHz, and ``signoff130-1`` judged it OPEN at 130 MHz, 0.596 ns short on the interpolator's ``held_4`` (``runs/signoff-11.rst``, ``runs/signoff130-1.rst``). Release 1.0 is the database described next, rebuilt from ``593a687``. The signed-off database of the flow before it was that of ``eco_clock-2``: ``route-7`` (from an empty build folder at ``4c8f645``), the one repair round ``eco-7`` and the clock ECO ``eco_clock-2``. ``signoff-9`` judged it SIGNOFF PASS with 29 checks passed, and ``release-1`` passed the release bars on it (30 checks, the ``record`` check included); it is release 1.0 (``runs/signoff-9.rst``, ``runs/release-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-7`` and ``signoff-8`` judged the repair round and the first clock ECO and failed on one clock pin and on the fanout of two leaf buffers. Before ``route-7``, the routed database was that of ``eco-6``: ``route-5`` (the rebuild of ``route-4``) and the three repair rounds ``eco-4``, ``eco-5`` and ``eco-6``, judged by ``signoff-4``, ``signoff-5`` and ``signoff-6`` (``runs/signoff-6.rst``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. ``signoff-6`` ended OPEN with 28 checks passed: only the ``routing`` check's ``top_layer`` item stayed open, on its ``tool:`` row, which the later lock removed. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
 
 ``drc-2`` streamed the same database again with the gap fill of ``cb3c6e1`` (2 um squares first, and Metal1 too) and ran the decks alone (1,830 s): front end, back end and wells clean, the Metal1 window of ``signoff-1`` above 25%, and the Metal2 window over the hub at 24.68%::
 
