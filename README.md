@@ -68,7 +68,7 @@ make ci
 | `ci-formal` | `scripts/prove_mutants.sh`: the three mutants that the testbench leaves, proved equivalent to the RTL on their units by k-induction (SymbiYosys), one of them under an update-timing assumption; each unit also has a control mutation that must give a counterexample |
 | `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of 5% of the period in the flow's SDC (-0.38 ns at 7.69 ns), then once against 0 ns, which it must fail |
 
-A clean clone with an empty HOME passed all seven steps of the time at `a4a301a` (14 minutes). With the eighth, `ci-pinout`, all eight passed at `a2ea479` (17 minutes) and at `593a687` (14 minutes, on three cores) and `cf97f37` (13 minutes, on 15 cores).
+A clean clone with an empty HOME passed all seven steps of the time at `a4a301a` (14 minutes). With the eighth, `ci-pinout`, all eight passed at `a2ea479` (17 minutes) and at `593a687` (14 minutes, on three cores) and `cf97f37` (13 minutes, on 15 cores). With the ninth, `ci-grade`, all nine passed at `aefacb0` (17 minutes, on three cores beside a routing run) and at `d38c36b` (14 minutes, on seven cores); the later commits change records and documents only.
 
 `make signoff` rebuilds to GDS, runs the whole sign-off of the 117.5 MHz grade and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. `make signoff-130` runs the 130 MHz grade's sign-off on the same database and GDS, then the own checks that depend on the grade (`make checks-130`), and writes that grade's views under `build/views-130` only once it passes. `SIGNOFF_JOBS=6` lets the two run side by side on 15 cores. Both judge the stage `eco_clock`: routing and finishing (`final`, 62 minutes on twelve threads), one repair round on the routed database (`eco`, 39 minutes), the clock ECO (`eco_clock`, 10 minutes), then the GDS (23 minutes on one core) (`grade-4`). From an empty build folder the whole command takes about three hours on twelve cores, outside CI. The flow's constraints are those of the 130 MHz grade (`constraints/mangabey_func_130.sdc`, written with `design-130.json` by `scripts/grade_sdc.py` from the 117.5 MHz ones), so synthesis and every repair aim at 7.69 ns. `make grade-endpoints GRADE_RUN=build/signoff/NAME` lists and sorts a run's failing setup endpoints against the 130 MHz SDC, `make timing-excerpt` writes the timing excerpt of a sign-off run (with `TIMING_SDC` for the 130 MHz grade), and `make picture` the die picture above.
 
