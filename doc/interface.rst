@@ -56,7 +56,7 @@ Every input is sampled on the rising edge of its clock. Times are at the pads.
    * - ``ring_clk``
      - in
      -
-     - ring and sensor clock, 10 MHz, asynchronous to both other clocks
+     - ring and sensor clock, 10 MHz at most, asynchronous to both other clocks, and free to stop between edges outside ``rst_n``
    * - ``ring_in``
      - in
      - ``ring_clk``
@@ -127,7 +127,7 @@ The sender may start a frame (drive the first byte with ``evt_in_frame`` high) o
 * ``evt_in_frame`` has been low for at least 4 cycles since the last byte of the previous frame;
 * ``evt_in_busy``, sampled at the rising edge before the first byte is driven, was low.
 
-``evt_in_busy`` is only meaningful at that sample. It rises within 3 cycles after the first byte of a frame is sampled, stays high while the frame runs and for at least 4 cycles after its last byte, and falls once the FIFO has room for another whole frame (17 words) with the running frame counted. It is also high while the chip or the engine is in reset, and after either reset ends it falls no earlier than the fifth rising edge of ``evt_in_clk``, because the release passes a two-flop synchronizer and the FIFO pointers must be seen empty first.
+``evt_in_busy`` is only meaningful at that sample. It rises within 3 cycles after the first byte of a frame is sampled, stays high while the frame runs and at the 3 rising edges after its last byte, and falls once the FIFO has room for another whole frame (17 words) with the running frame counted. It is also high while the chip or the engine is in reset, and after either reset ends it falls no earlier than the fifth rising edge of ``evt_in_clk``, because the release passes a two-flop synchronizer and the FIFO pointers must be seen empty first.
 
 ``evt_rx`` writes each frame into the 32-word FIFO at a local address and makes the words visible to the engine only at the frame's end. A frame is dropped, with all of its words discarded, when
 
@@ -135,7 +135,9 @@ The sender may start a frame (drive the first byte with ``evt_in_frame`` high) o
 * it starts with fewer than 17 words free in the FIFO, as when the sender ignores ``evt_in_busy`` (STATUS.OVERRUN is set);
 * it is already running when the event input leaves reset (no flag).
 
-Dropped frames never shift later frames: the next good frame is processed normally. ``evt_in_clk`` must run from before the release of ``rst_n`` and of the engine reset until ``evt_in_busy`` has fallen, because the busy flag and the FIFO pointers both need its edges.
+A frame dropped for OVERRUN sets no LENGTH_ERROR.
+
+Dropped frames never shift later frames: the next good frame is processed normally. ``evt_in_clk`` must run from before the release of ``rst_n`` and of the engine reset until ``evt_in_busy`` has fallen, and for 3 rising edges after the last byte of every frame, because the busy flag and the FIFO pointers both need its edges.
 
 Engine
 ------
@@ -145,7 +147,7 @@ Each accepted frame is loaded into a free context, seeded at the centroid and re
 Record output
 -------------
 
-``evt_out_clk`` is ``clk`` divided by 2 by a register on the falling edge of ``clk``. Data and frame change on the rising edge of ``clk`` that falls in the high phase of ``evt_out_clk``, about 4.26 ns after its rising edge. The receiver samples on the rising edge of ``evt_out_clk``.
+``evt_out_clk`` is ``clk`` divided by 2 by a register on the falling edge of ``clk``. Data and frame change on the rising edge of ``clk`` that falls in the high phase of ``evt_out_clk``, about 4.26 ns after its rising edge. The receiver samples on the rising edge of ``evt_out_clk``. ``evt_out_clk`` is held low while the chip or the engine is in reset.
 
 A record is 8 bytes with ``evt_out_frame`` high, least significant byte first. Between records ``evt_out_frame`` is low for at least 8 cycles of ``evt_out_clk``. ``evt_out_data`` is 0 while ``evt_out_frame`` is low.
 
@@ -230,7 +232,7 @@ The ring is an 80-bit shift register on ``ring_clk``. On each rising edge with `
      - register ``address[3:0]`` takes ``data[15:0]``
    * - 2
      - REG_READ
-     - the response to the next update carries the register
+     - the response to the next update carries register ``address[3:0]``
    * - 3
      - TABLE_WRITE
      - node ``address`` takes ``data``
@@ -257,9 +259,9 @@ The response loaded at an update reports the commands before it, not the one jus
    * - 75:64
      - address of the last REG_READ or table command
    * - 63:0
-     - its data: the register (zero extended) or the node read
+     - its data: the register as it was at the REG_READ (zero extended), the node read (0 while PENDING is set and after a refused TABLE_READ), or the data of a TABLE_WRITE, accepted or refused
 
-A table address is {channel[3:0], node row[3:0], node column[3:0]}. A table command is refused, sets ERROR and STATUS.TABLE_ERROR and is not carried out when the engine reset bit is set or another table command is pending. A table command crosses to ``clk`` and completes within 12 core cycles, so it is always finished when the next command can arrive at the nominal ring clock. Table writes and reads use a cycle in which the engine does not read the addressed macro, so they never stall the engine.
+A table address is {channel[3:0], node row[3:0], node column[3:0]}. A table command is refused, sets ERROR and STATUS.TABLE_ERROR and is not carried out when the engine reset bit is set or another table command is pending. A table command crosses to ``clk`` and completes within 12 core cycles, so it is always finished when the next command can arrive at the nominal ring clock. The answer returns through a two-flop synchronizer, so an update at the fourth ``ring_clk`` edge after completion or later reads PENDING 0. Table writes and reads use a cycle in which the engine does not read the addressed macro, so they never stall the engine.
 
 Registers
 ~~~~~~~~~
@@ -308,7 +310,7 @@ Registers
      - 2:0
      - ro
      - 0
-     - LENGTH_ERROR (0), OVERRUN (1), TABLE_ERROR (2); sticky, cleared by the engine reset
+     - LENGTH_ERROR (0), OVERRUN (1), TABLE_ERROR (2); sticky, cleared when ENGINE_RESET is set; a table command refused while it is set sets TABLE_ERROR again
    * - 6
      - ALERT_MASK
      - 2:0
@@ -318,12 +320,12 @@ Registers
 
 Writes to read-only registers and to addresses 7 to 15 are ignored; reads of addresses 7 to 15 return 0.
 
-``alert`` is high while DONE is set and CODE is at or above THRESHOLD, or while a STATUS bit and its mask bit are both set.
+``alert`` is high while DONE is set and CODE is at or above THRESHOLD, or while a STATUS bit and its mask bit are both set. It is a ``ring_clk`` register, one cycle behind DONE, CODE, THRESHOLD, ALERT_MASK and STATUS. ``evt_rx`` sets OVERRUN at the first ``evt_in_clk`` edge after the one that samples a frame's first byte, and LENGTH_ERROR at the second edge after the one that samples its last byte. Both pass a two-flop synchronizer into ``ring_clk``, so they reach STATUS by the third ``ring_clk`` edge after they are set, and leave it by the third edge after ENGINE_RESET is set.
 
 Temperature sensor
 ~~~~~~~~~~~~~~~~~~
 
-A write of START = 1 starts a conversion with the select SEL: ``start`` is high for one ``ring_clk`` cycle and DONE clears. The sensor raises ``done`` some cycles later with the 10-bit code, which the ring captures into SENSOR_DATA. START while a conversion runs is ignored by the sensor.
+A write of START = 1 starts a conversion with the select SEL: ``start`` is high for one ``ring_clk`` cycle and DONE clears. The sensor raises ``done`` some cycles later with the 10-bit code, which the ring captures into SENSOR_DATA at the rising edge of ``done``, so ``done`` may be a pulse or a level. START while a conversion runs is ignored by the sensor.
 
 Resets
 ------
@@ -337,7 +339,7 @@ Resets
      - minimum length
    * - ``rst_n`` low
      - everything
-     -
+     - a conversion running in the sensor, which ends after the release and sets DONE and CODE
      - 300 ns with ``clk``, ``evt_in_clk`` and ``ring_clk`` running
    * - CONTROL.ENGINE_RESET set
      - the engine: ``evt_rx``, FIFO, loader, contexts, scheduler, datapath, record output, STATUS
@@ -374,6 +376,8 @@ Where requests meet
      - the engine keeps the value it took in its last reset; the new one applies after the next engine reset
    * - START and a running conversion
      - START is ignored
+   * - START and the end of a conversion in one ``ring_clk`` cycle
+     - a new conversion starts or START is ignored; the order is free
 
 Test mode
 ---------

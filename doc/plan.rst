@@ -98,7 +98,7 @@ Energy and record
 After the last step, with SMU the sum of the last step's interpolation::
 
     energy = 0                                   if SN = 0
-           = 65535                               if SMU = 0, or SN * 4096 / SMU >= 65535 (ENERGY_SAT)
+           = 65535 (ENERGY_SAT)                  if SMU = 0, or SN * 4096 / SMU >= 65535
            = floor(SN * 4096 / SMU)              otherwise
 
 The record carries ``x >> 4`` and ``y >> 4`` of the final position (U4.8), the energy, the tag and the flags, as the interface document gives. COUNT_SAT is set when any count is 65535. Flags gather over the seed and every step of the event.
