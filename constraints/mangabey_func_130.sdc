@@ -64,8 +64,14 @@ set_max_delay 7.69 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # crossings between clk and evt_in_clk
-# FIFO Gray pointers go through sync_2ff both ways and the FIFO words are read only behind the synchronized write pointer.
-# The bound of one clk period keeps the pointer bits within one cycle of each other.
+# FIFO pointers cross in Gray code through sync_2ff both ways. The read pointer moves one count per pop, so one of its
+# bits changes per step. The write pointer is published a whole frame (17 words) at a time, so up to three of its bits
+# change together, and for one clk cycle the synchronized write pointer can decode to a value that was never published.
+# That is safe because fifo_rd_valid compares the pointers for inequality only, the loader pops at most one word a
+# cycle, and every word below the published pointer is written before it is published, so a pop never takes a word at
+# or beyond the published pointer; the assertion read_below_published in event_fifo checks this in the core and event
+# input unit benches. The bound of one clk period makes every changed bit arrive within one clk period of its launch,
+# so the synchronized pointers settle at the second clk edge after a change.
 set_max_delay 7.69 -ignore_clock_latency -from [get_clocks evt_in_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks evt_in_clk] -to [get_clocks clk]
 set_max_delay 7.69 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks evt_in_clk]

@@ -253,7 +253,7 @@ The sensor's views were written from the analog team's interface figures, not ex
      - 400 nW
      - 60 nW
 
-The delay tables span input transitions of 0.05 to 0.5 ns and loads of 5 to 200 fF. The outputs allow at most 0.2 pF, every pin at most 1.5 ns of transition, and ``clk`` needs 10 ns high and low. The Liberty files state no internal power. The LEF gives the 240 x 180 um outline, the signal pins on Metal2 at the north edge, AVDD and AVSS on TopMetal2, and obstructions over all of Metal1 and over Metal2 to Metal5 up to 1.5 um below the north edge, which leaves the pins reachable. The GDS streams the sensor as this abstract. The behavioral model ``views/temp_sensor_model.sv`` starts a conversion on ``start`` while idle, ends it 20 clock cycles later with ``done`` high, and returns a fixed code for each select (312, 512, 712 and 1000).
+The delay tables span input transitions of 0.05 to 0.5 ns and loads of 5 to 200 fF. The outputs allow at most 0.2 pF, every pin at most 1.5 ns of transition, and ``clk`` needs 10 ns high and low. The Liberty files state no internal power. The LEF gives the 240 x 180 um outline, the signal pins on Metal2 at the north edge, AVDD and AVSS on TopMetal2, and obstructions over the whole outline on Metal1 and Metal3 to Metal5. Metal2 is obstructed over the whole outline except each pin and a 0.24 um clearance around its sides and foot, which is narrower than a wire with its spacing, so every pin is reached on Metal2 from the north edge and no other wire or via can enter. The GDS streams the sensor as this abstract. The behavioral model ``views/temp_sensor_model.sv`` starts a conversion on ``start`` while idle, ends it 20 clock cycles later with ``done`` high, and returns a fixed code for each select (312, 512, 712 and 1000 for SEL 0 to 3).
 
 Each corner pairs the sensor's delays with the core's. AVDD is a supply of its own, so the sensor can be fast while the core is slow. In run release-1 the hold slack of the paths from ``code`` and ``done`` is at least 5.78 ns at the slow corner, with 6 ns in the view, so the 1 ns figure there would still leave about 0.78 ns. The checks at ``start`` and ``sel`` use the same figures at every corner, and their least hold slack is 0.28 ns at the fast corner.
 

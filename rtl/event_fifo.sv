@@ -69,6 +69,20 @@ module event_fifo (
     end
   end
 
+  // The write pointer jumps a whole frame at a time, so several of its Gray bits can change in one evt_in_clk
+  // cycle, and for one clk cycle the synchronized pointer may decode to a value never published. That is safe only
+  // because fifo_rd_valid compares the pointers for inequality, a pop takes one word a cycle, and every word below
+  // the published pointer is written before it is published; this assertion checks the result: no pop ever takes
+  // a word at or beyond the published write pointer.
+  logic [5:0] write_pointer_published;
+
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_write_published
+    assign write_pointer_published[bit_index] = ^write_gray[5:bit_index];
+  end
+
+  read_below_published: assert property (@(posedge clk)
+    !(fifo_rd_valid && fifo_rd_ready) || ((write_pointer_published - read_pointer) inside {[6'd1:6'd32]}));
+
   // read pointer back into evt_in_clk
   logic [5:0] read_gray_synced;
 

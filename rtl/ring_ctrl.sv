@@ -115,9 +115,11 @@ module ring_ctrl (
   logic [11:0] last_address;
   logic [63:0] last_data;
   logic        update_write;
+  logic        engine_reset_write;
   logic        table_command;
 
   assign update_write = ring_update && (operation == OP_REG_WRITE);
+  assign engine_reset_write = update_write && (address[3:0] == REG_CONTROL) && data[0];
   assign table_command = ring_update && ((operation == OP_TABLE_WRITE) || (operation == OP_TABLE_READ));
 
   // a table read answered in this very cycle has its data only on table_rdata
@@ -141,7 +143,7 @@ module ring_ctrl (
       read_waiting <= 1'b0;
       last_address <= 12'd0;
       last_data <= 64'd0;
-    end else if (update_write && (address[3:0] == REG_CONTROL) && data[0] && pending) begin
+    end else if (engine_reset_write && pending) begin
       error <= 1'b1;
       read_waiting <= 1'b0;
     end else if (ring_update && (operation == OP_REG_READ)) begin
@@ -159,14 +161,15 @@ module ring_ctrl (
     end
   end
 
-  // table command toggle with held data
+  // table command toggle with held data; the toggle clears on the edge that sets ENGINE_RESET, the edge at which
+  // the answer synchronizer's reset takes effect, so that PENDING reads 0 from that edge on
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_req_toggle <= 1'b0;
       table_write <= 1'b0;
       table_addr <= 12'd0;
       table_wdata <= 64'd0;
-    end else if (engine_reset) begin
+    end else if (engine_reset || engine_reset_write) begin
       table_req_toggle <= 1'b0;
     end else if (table_command && !refuse) begin
       table_req_toggle <= !table_req_toggle;
@@ -201,7 +204,7 @@ module ring_ctrl (
       end
 
       // table error clears when the engine reset is applied
-      if (update_write && (address[3:0] == REG_CONTROL) && data[0] && !engine_reset) begin
+      if (engine_reset_write && !engine_reset) begin
         table_error <= 1'b0;
       end else if (table_command && refuse) begin
         table_error <= 1'b1;
@@ -209,10 +212,11 @@ module ring_ctrl (
     end
   end
 
-  // sensor capture on the rising edge of done
+  // sensor capture on the rising edge of done; the sensor has no reset and may hold done high through rst_n, so
+  // the previous level resets to 1 and only a rise seen after the reset is taken
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_previous <= 1'b0;
+      done_previous <= 1'b1;
       done <= 1'b0;
       code <= 10'd0;
     end else begin

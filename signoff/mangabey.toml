@@ -99,13 +99,18 @@ reason = "board loads of 10 pF (event output and busy) and 5 pF (ring output and
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_event_fifo.write_gray", "u_core.u_event_fifo.read_gray"]
-reason = "FIFO pointers cross in Gray code, one bit changing per step, through sync_2ff into the other domain"
+from = ["u_core.u_event_fifo.read_gray"]
+reason = "the FIFO read pointer crosses in Gray code through sync_2ff into evt_in_clk; it moves one count per pop, so one bit changes per step, and the room count taken from it is never above the true count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_event_fifo.write_gray"]
+reason = "the FIFO write pointer crosses in Gray code through sync_2ff into clk and is published a whole frame at a time, so up to three bits change together and for one clk cycle the synchronized pointer can decode to a value never published; the reader only compares it for inequality and pops at most one word a cycle, and every word below the published pointer is written before it is published, so no pop takes a word at or beyond it (simulation assertion read_below_published in event_fifo)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_event_fifo.storage"]
-reason = "FIFO words are read only below the synchronized write pointer, which advances once a whole good frame is written"
+reason = "FIFO words are written before the write pointer that covers them is published, and a pop takes at most one word a cycle and never one at or beyond the published pointer (simulation assertion read_below_published)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -148,13 +148,29 @@ MACRO temp_sensor
     LAYER Metal1 ;
       RECT 0 0 240 180 ;
     LAYER Metal2 ;
-      RECT 0 0 240 178.50 ;
+      RECT 0 0 240 178.76 ;
+      RECT 0.00 178.76 19.82 180 ;
+      RECT 20.50 178.76 24.62 180 ;
+      RECT 25.30 178.76 29.42 180 ;
+      RECT 30.10 178.76 34.22 180 ;
+      RECT 34.90 178.76 39.02 180 ;
+      RECT 39.70 178.76 43.82 180 ;
+      RECT 44.50 178.76 48.62 180 ;
+      RECT 49.30 178.76 53.42 180 ;
+      RECT 54.10 178.76 58.22 180 ;
+      RECT 58.90 178.76 63.02 180 ;
+      RECT 63.70 178.76 67.82 180 ;
+      RECT 68.50 178.76 72.62 180 ;
+      RECT 73.30 178.76 77.42 180 ;
+      RECT 78.10 178.76 82.22 180 ;
+      RECT 82.90 178.76 87.02 180 ;
+      RECT 87.70 178.76 240 180 ;
     LAYER Metal3 ;
-      RECT 0 0 240 178.50 ;
+      RECT 0 0 240 180 ;
     LAYER Metal4 ;
-      RECT 0 0 240 178.50 ;
+      RECT 0 0 240 180 ;
     LAYER Metal5 ;
-      RECT 0 0 240 178.50 ;
+      RECT 0 0 240 180 ;
   END
 END temp_sensor
 
