@@ -84,9 +84,9 @@ ci-flow-selftest: $(BUILD)/place/mangabey.odb
 	done
 
 # continuous integration: each step runs even when an earlier one failed, and the tally closes the log
-CI_STEPS := ci-function ci-grade ci-flow ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
+CI_STEPS := ci-function ci-grade ci-unit ci-sensor-band ci-flow ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
 
-.PHONY: ci ci-function ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
+.PHONY: ci ci-function ci-unit ci-sensor-band ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -113,6 +113,28 @@ ci-grade:
 	@echo "grade_sdc: a base SDC without the core clock stopped the generator as it must"
 	signoff validate signoff/mangabey-130.toml
 	signoff run signoff/mangabey-130.toml --only lock,design,bench -j 8 --out build/signoff/ci-function-130
+
+# the periphery unit benches (the ring and event input tests at the pins, the FIFO assertion and its inject)
+ci-unit:
+	tests/unit/periphery/run.sh 2>&1 | tee $(BUILD)/unit_periphery.log
+
+# The sensor abstract routed alone: every pin is reached on Metal2 from the north edge and nothing else lies over
+# the outline on Metal2 to Metal5; a copy with one Metal3 wire across the north band must fail.
+SENSOR_BAND_WORK := $(BUILD)/selftest/sensor_band
+SENSOR_BAND := python3 scripts/sensor_band.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  --macro-lef views/temp_sensor.lef
+
+ci-sensor-band:
+	@mkdir -p $(SENSOR_BAND_WORK)
+	SENSOR_BAND_WORK=$(SENSOR_BAND_WORK) $(OPENROAD) -threads 1 tests/sensor_band/route.tcl > $(SENSOR_BAND_WORK)/route.log 2>&1 \
+	  || { tail -20 $(SENSOR_BAND_WORK)/route.log; exit 1; }
+	@grep -q "Number of violations = 0\.$$" $(SENSOR_BAND_WORK)/route.log \
+	  || { echo "sensor band: the probe did not route without violations"; exit 1; }
+	$(SENSOR_BAND) --def $(SENSOR_BAND_WORK)/sensor_probe.def --check
+	@$(SENSOR_BAND) --def $(SENSOR_BAND_WORK)/sensor_probe.def --bad-copy $(SENSOR_BAND_WORK)/bad.def > /dev/null
+	@if $(SENSOR_BAND) --def $(SENSOR_BAND_WORK)/bad.def --check > $(SENSOR_BAND_WORK)/bad.log 2>&1; then \
+	  echo "sensor band: a copy with a Metal3 wire across the band passed"; exit 1; fi
+	@echo "sensor band: the copy with a Metal3 wire across the band failed as it must: $$(tail -n 1 $(SENSOR_BAND_WORK)/bad.log)"
 
 ci-early: $(BUILD)/place/mangabey.odb
 	signoff run signoff/mangabey.toml --early $(BUILD)/place/mangabey.odb --out build/signoff/ci-early

@@ -1,11 +1,11 @@
-.PHONY: checks check-scan check-scan-placed check-scan-routed check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes
+.PHONY: checks check-scan check-scan-placed check-scan-routed check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes check-sensor-band
 
 CHECKS ?= build/checks
 SIGNOFF_OUT ?= build/signoff/mangabey
 # the func SDC of the grade that the clock check judges (the flow's FUNC_SDC is that of the 130 MHz grade)
 CHECK_SDC ?= constraints/mangabey_func.sdc
 
-checks: check-scan check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes
+checks: check-scan check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes check-sensor-band
 
 # The placed netlist, made before the clock tree and the repairs, gives the expected capture of the routed one.
 # Both keep the chain report of placement, because no later stage restitches the chains.
@@ -52,3 +52,13 @@ check-routing-layers: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.def
 check-stranded-diodes: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.odb
 	@mkdir -p $(CHECKS)
 	NET_PINS_STRANDED=1 NET_PINS_DB=$< $(OPENROAD) scripts/net_pins.tcl 2>&1 | tee $(CHECKS)/stranded_diodes.log
+
+# nothing over the sensor on Metal2 to Metal5 but its own nets' Metal2 wires to its pins, and a copy with one
+# Metal3 wire across its north band must fail
+check-sensor-band: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.def
+	@mkdir -p $(CHECKS)/sensor_band
+	@{ $(SENSOR_BAND) --def $< --check && \
+	  $(SENSOR_BAND) --def $< --bad-copy $(CHECKS)/sensor_band/bad.def > /dev/null && \
+	  if $(SENSOR_BAND) --def $(CHECKS)/sensor_band/bad.def --check > $(CHECKS)/sensor_band/bad.log 2>&1; \
+	  then echo "FAIL sensor band: passed with a Metal3 wire across the band"; exit 1; \
+	  else echo "bad input caught: $$(tail -n 1 $(CHECKS)/sensor_band/bad.log)"; fi; } 2>&1 | tee $(CHECKS)/sensor_band.log

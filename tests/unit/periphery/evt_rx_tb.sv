@@ -56,6 +56,7 @@ module evt_rx_tb;
 
   int errors = 0;
   int broken = 0;
+  string inject = "";
   logic [15:0] expected[$];
   int words_read = 0;
   int busy_cycles_max = 0;
@@ -194,6 +195,7 @@ module evt_rx_tb;
 
   initial begin
     if ($test$plusargs("break")) broken = 1;
+    void'($value$plusargs("inject=%s", inject));
 
     // the first frame on the first edge after busy falls
     evt_in_frame = 1'b1;
@@ -335,6 +337,21 @@ module evt_rx_tb;
 
     repeat (50) @(posedge clk);
     if (words_read == 0) fail("nothing read");
+
+    // overread past the published pointer, stopped by read_below_published
+    if (inject == "overread") begin
+      logic [5:0] overread_pointer;
+      reader_pattern = 0;
+      wait_ready();
+      send(34, 1'b1, 1'b1);
+      @(posedge clk iff (fifo_rd_valid && fifo_rd_ready));
+      #1;
+      overread_pointer = u_fifo.read_pointer + 6'd20;
+      force u_fifo.write_pointer_synced = overread_pointer;
+      repeat (60) @(posedge clk);
+      release u_fifo.write_pointer_synced;
+      fail("no assertion under the overread");
+    end
 
     $display("%0d words read", words_read);
     if (errors == 0) begin

@@ -105,7 +105,8 @@ module ring_ctrl_tb;
   // one command: 80 shifts and an update; returns the response shifted out meanwhile
   logic [79:0] response;
 
-  task automatic command(input logic [3:0] operation, input logic [11:0] address, input logic [63:0] data);
+  task automatic command(input logic [3:0] operation, input logic [11:0] address, input logic [63:0] data,
+                         input int updates = 1);
     logic [79:0] word;
     word = {operation, address, data};
     for (int i = 0; i < 80; i++) begin
@@ -116,7 +117,7 @@ module ring_ctrl_tb;
     end
     #10;
     ring_update = 1'b1;
-    @(posedge ring_clk);
+    repeat (updates) @(posedge ring_clk);
     #10;
     ring_update = 1'b0;
   endtask
@@ -153,6 +154,67 @@ module ring_ctrl_tb;
 
   task automatic write_register(input logic [3:0] address, input logic [15:0] value);
     command(4'd1, {8'd0, address}, {48'hffff_ffff_ffff, value});
+  endtask
+
+  // rst_n low for its minimum length with every clock running, released 10 ns after a ring_clk edge
+  task automatic pad_reset();
+    @(posedge ring_clk);
+    #10;
+    rst_n = 1'b0;
+    #300;
+    rst_n = 1'b1;
+  endtask
+
+  // an update one edge after the one that sets ENGINE_RESET must not see the old command toggle
+  task automatic engine_reset_after_table_read();
+    pad_reset();
+    repeat (3) @(posedge ring_clk);
+    table_memory[12'h2c7] = 64'h0bad_cafe_1234_5678;
+    command(4'd4, 12'h2c7, 64'd0);
+    result();
+    if (response[79] || response[78]) fail("table read after rst_n pending or refused");
+    if (response[63:0] != 64'h0bad_cafe_1234_5678) fail($sformatf("table read after rst_n returned %h", response[63:0]));
+    if (table_req_toggle !== 1'b1) fail("command toggle not odd after one table command");
+
+    // the second update executes the response loaded by the first, a NOP
+    command(4'd1, 12'h000, 64'd1, 2);
+    collect();
+    if (response[79]) fail($sformatf("PENDING reads %b one edge after ENGINE_RESET is set, expected 0", response[79]));
+    if (response[78]) fail("ERROR with nothing pending when ENGINE_RESET is set");
+
+    write_register(4'd0, 16'd0);
+    command(4'd4, 12'h2c7, 64'd0);
+    result();
+    if (response[79] || response[78]) fail("table read after the engine reset pending or refused");
+    if (response[63:0] != 64'h0bad_cafe_1234_5678) fail($sformatf("table read after the engine reset returned %h", response[63:0]));
+  endtask
+
+  // the sensor model has no reset and keeps done high from its last conversion through rst_n
+  task automatic sensor_done_held_through_reset();
+    logic [15:0] sensor_data;
+    pad_reset();
+    write_register(4'd2, 16'h0005);
+    expect_register(4'd3, 16'h82c8);
+
+    pad_reset();
+    repeat (3) @(posedge ring_clk);
+    read_register(4'd3, sensor_data);
+    if (sensor_data !== 16'h0000) fail($sformatf("SENSOR_DATA reads %h after rst_n, expected 0000", sensor_data));
+    if (alert) fail("alert after rst_n");
+    write_register(4'd4, 16'd300);
+    repeat (2) @(posedge ring_clk);
+    if (alert) fail($sformatf("alert high at threshold 300 with SENSOR_DATA %h from before rst_n", {u_ring.done, 5'd0, u_ring.code}));
+
+    // conversions after the reset
+    write_register(4'd2, 16'h0003);
+    expect_register(4'd3, 16'h8200);
+    repeat (2) @(posedge ring_clk);
+    if (!alert) fail("no alert at code 512 and threshold 300");
+
+    // a conversion running through rst_n ends after the release
+    write_register(4'd2, 16'h0005);
+    pad_reset();
+    expect_register(4'd3, 16'h82c8);
   endtask
 
   logic [15:0] value;
@@ -361,6 +423,9 @@ module ring_ctrl_tb;
     result();
     if (table_memory[6] == 64'd66) fail("reserved operation wrote a node");
     expect_register(4'd1, 16'd4);
+
+    engine_reset_after_table_read();
+    sensor_done_held_through_reset();
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -65,7 +65,7 @@ bench() {
   shift
   local folder=$out/$name
   mkdir -p "$folder"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
     --top-module "${name}_tb" --Mdir "$folder/obj" -o "${name}_tb" "tests/unit/periphery/${name}_tb.sv" "$@" \
     > "$folder/build.log" 2>&1
   if [ $? != 0 ]; then
@@ -81,6 +81,13 @@ bench() {
 }
 
 bench evt_rx rtl/evt_rx.sv rtl/event_fifo.sv rtl/sync_2ff.sv
+
+# fifo assertion with the reader forced past the published write pointer
+log=$out/evt_rx/inject_overread.log
+timeout 120 "$out/evt_rx/obj/evt_rx_tb" +inject=overread > "$log" 2>&1
+grep -q "Assertion failed in .*read_below_published" "$log"
+result "bench evt_rx assertion read_below_published fires on an overread" $? "$log"
+
 bench ring_ctrl rtl/ring_ctrl.sv rtl/sync_2ff.sv views/temp_sensor_model.sv
 bench record_out rtl/record_out.sv $kit_cells
 
