@@ -204,14 +204,15 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# Setup repair is bounded to the worst path and 100 passes (19 s): with every endpoint in scope it ran
-# for over ten minutes on this design without finishing a pass.
+# Setup repair is bounded to the worst path: with every endpoint in scope it ran for over ten minutes on
+# this design without finishing a pass. The bound of 1000 passes is above the 393 at which the repair stops
+# improving (-0.164 ns); 100 passes ended at -0.672 ns with the worst path still improving (place-9).
 # The record outputs are timed against the forwarded clock, which is ideal here, so they read about 2 ns short
 # and took every pass of the repair for themselves (grade-2). They are left out of it and of this stage's reports;
 # the placed timing check (scripts/place_record_timing.tcl) judges them with the forwarded clock's path counted.
 estimate_parasitics -placement
 set_false_path -setup -to [get_ports {evt_out_data[*] evt_out_frame}]
-repair_timing -setup -repair_tns 0 -max_passes 100
+repair_timing -setup -repair_tns 0 -max_passes 1000
 detailed_placement
 
 check_placement -verbose
