@@ -30,8 +30,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R4
      - An engine reset between ring commands clears the core's toggle and synchronizer but not the ring's, so after release the core replays the held command into the table.
      - serious
-     - The ring clears its command toggle and answer synchronizer while ENGINE_RESET is set. A command pending at that moment reports ERROR and may or may not have been done.
-     - ``+test=ring_reset``
+     - The ring clears its command toggle on the edge that sets ENGINE_RESET, and its answer synchronizer while the bit is set. A command pending at that moment reports ERROR and may or may not have been done.
+     - ``+test=ring_reset``; ring unit bench ``engine_reset_after_table_read`` (PENDING 0 at the update one edge after the set)
    * - R5
      - The hub fenced into the 273 um center column fills it to 97% before the clock tree, and the column is the only vertical way through the spine for the read bits.
      - serious
