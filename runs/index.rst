@@ -524,7 +524,7 @@ The project's own checks ran in ``make signoff SIGNOFF_STAGE=eco3`` after ``sign
 RTL freeze
 ----------
 
-The RTL is frozen at ``7ffb5da``, the commit of ``place-5``. Every later commit changes the flow, constraints, tests, documents or run records only. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. The sign-off run ``signoff-1`` found that synthesis did not keep the names of the context store's count registers (``rtl`` check, 96 registers unpaired). Commit ``7b69796`` makes that array packed, with no change of function (the ten bench runs pass); ``signoff-2`` passes the ``rtl`` check. No other RTL change followed.
+The RTL is frozen at ``7ffb5da``, the commit of ``place-5``. Every later commit changes the flow, constraints, tests, documents or run records only. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. The sign-off run ``signoff-1`` found that synthesis did not keep the names of the context store's count registers (``rtl`` check, 96 registers unpaired). Commit ``7b69796`` makes that array packed, with no change of function (the ten bench runs pass); ``signoff-2`` passes the ``rtl`` check. Commit ``1de3c7f`` changes ``ring_ctrl`` and ``event_fifo`` for three failing tests at the pins and one crossing reason that did not hold: the command toggle clears on the edge that sets ENGINE_RESET (PENDING read 1 for one ring cycle after it), the sensor's previous ``done`` level resets to 1 (a ``done`` held through ``rst_n`` refilled SENSOR_DATA), and the FIFO has the simulation assertion ``read_below_published``. The ring unit bench fails on the ``ring_ctrl`` of ``c34c836`` and passes on it (``signoff-12``).
 
 Hand-off views
 --------------
