@@ -84,9 +84,9 @@ ci-flow-selftest: $(BUILD)/place/mangabey.odb
 	done
 
 # continuous integration: each step runs even when an earlier one failed, and the tally closes the log
-CI_STEPS := ci-function ci-grade ci-unit ci-sensor-band ci-flow ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
+CI_STEPS := ci-function ci-grade ci-unit ci-four-state ci-sensor-band ci-flow ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
 
-.PHONY: ci ci-function ci-unit ci-sensor-band ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
+.PHONY: ci ci-function ci-unit ci-four-state ci-sensor-band ci-early ci-model ci-floorplan ci-pinout ci-place-timing ci-formal
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -117,6 +117,10 @@ ci-grade:
 # the periphery unit benches (the ring and event input tests at the pins, the FIFO assertion and its inject)
 ci-unit:
 	tests/unit/periphery/run.sh 2>&1 | tee $(BUILD)/unit_periphery.log
+
+# the four-state simulation of the RTL in Icarus (make check-four-state)
+ci-four-state:
+	FOUR_STATE_WORK=$(BUILD)/four_state scripts/four_state_sim.sh
 
 # The sensor abstract routed alone: every pin is reached on Metal2 from the north edge and nothing else lies over
 # the outline on Metal2 to Metal5; a copy with one Metal3 wire across the north band must fail.

@@ -26,6 +26,15 @@ for file in $files views/temp_sensor_model.sv; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
+# Icarus reads no 'inside', which the FIFO's assertion uses, so its copy here leaves that assertion out; the
+# Verilator benches run it
+if grep -qx "rtl/event_fifo.sv" <<< "$files"; then
+  sed '/read_below_published: assert property/,/;$/d' rtl/event_fifo.sv > "$work/event_fifo.sv"
+  grep -q "inside" "$work/event_fifo.sv" && fail "the FIFO assertion could not be left out of $work/event_fifo.sv"
+  cmp -s rtl/event_fifo.sv "$work/event_fifo.sv" && fail "the FIFO assertion was not found in rtl/event_fifo.sv"
+  files=$(sed "s|^rtl/event_fifo.sv\$|$work/event_fifo.sv|" <<< "$files")
+fi
+
 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" \
   tests/four_state/four_state_tb.sv $files views/temp_sensor_model.sv \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
