@@ -3,7 +3,7 @@ sensor-1: the sensor abstract's north band, before and after the new LEF
 
 ``scripts/sensor_band.py`` (``make check-sensor-band``, CI step ``ci-sensor-band``) read the routed DEF of two builds and counted the wire segments and vias whose shapes overlap the sensor outline on Metal2 to Metal5, and those in the band along its north edge (y 178.5 to 180 um in the sensor, 567.84 to 569.34 um on the die).
 
-- Before: a rebuild of ``c34c836`` from an empty build folder, with the LEF of that commit, at its pinned thread counts, through the finishing stage (``build/flow/final/mangabey.def``). Its later repair round and clock ECO were still running on four cores when this was written; the counts below are those of the finishing stage.
+- Before: a rebuild of ``c34c836`` from an empty build folder, with the LEF of that commit, at its pinned thread counts, on four cores. Its clock ECO database has SHA-256 ``8b14616e7070afe9``, that of the database that ``signoff-11`` signed off, so its DEF (``build/flow/eco_clock/mangabey.def``) is that of the present database before the change. Its finishing stage was counted too.
 - After: the build of ``signoff-12`` at ``47a5856``, with the new LEF, at the same stage, and again on the signed-off stage ``eco_clock``.
 
 Cause
@@ -26,6 +26,10 @@ Result
      - over the outline, Metal2 to Metal5
      - in the band
      - shapes the check refuses
+   * - ``c34c836``, ``eco_clock`` (the database of ``signoff-11``)
+     - 20 wire segments, 1 via
+     - 20 wire segments (19 Metal2, 1 Metal3), 1 via (``Via2_YX``)
+     - 2: the Metal3 wire and the via of ``sensor_code[3]``
    * - ``c34c836``, finishing stage
      - 17 wire segments, 1 via
      - 17 wire segments (16 Metal2, 1 Metal3), 1 via (``Via2_YX``)
@@ -54,7 +58,7 @@ After it, the same net leaves its pin on Metal2 from the pin's top edge and turn
       NEW Metal2 ( 2061120 569310 0 ) ( * 586740 )
       NEW Metal3 ( 2061120 586740 ) ( 2247360 * )
 
-The 16 and 15 Metal2 segments in the band are the stubs on the 15 pins.
+The Metal2 segments in the band are the stubs on the 15 pins; after the repair round and clock ECO of ``c34c836`` the sensor nets had three more of them.
 
 The probe
 ---------
