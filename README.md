@@ -6,47 +6,44 @@ Mangabey-POS is a 16-channel gamma-camera event positioner on IHP SG13G2. It rec
 
 The specification is in `doc/`: the interface (`doc/interface.rst`), the plan with the arithmetic, schedule, clocking, floorplan and budgets (`doc/plan.rst`), the design review (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, listed in `runs/index.rst`.
 
-**117.5 MHz grade: signed off. 130 MHz grade: open, 0.596 ns short. Release 1.0 stays the released part; release 1.1 is not declared.**
+**117.5 MHz grade: signed off (`signoff-12`). 130 MHz grade: open, 0.472 ns short (`signoff130-2`). Release 1.0.1 is this database (`release-2`); it replaces release 1.0.**
 
-- Release 1.0 (117.5 MHz) is the database that `release-1` passed with `signoff run --release` (30 checks). It is rebuilt from commit `593a687`: `git checkout 593a687`, then `make signoff` from an empty build folder, which `signoff-10` did in about three hours, giving routed, repaired and clock-ECO databases equal bit for bit to those of `release-1` (`runs/signoff-10.rst`). The tag `release-1.0` marks that commit.
-- Main's flow now aims at the 130 MHz speed grade (core clock 7.69 ns, forwarded clock 15.38 ns, one event per 128 cycles, 1.016 M events/s; `signoff/mangabey-130.toml`). Its database passes the 117.5 MHz sign-off unchanged in limits: `signoff-11` (`make signoff` at `a88a695`) ended SIGNOFF PASS with 29 checks passed and the own checks passing in the same run.
-- `signoff130-1` (`make signoff-130`) judged the same database and GDS against the 130 MHz limits and ended SIGNOFF OPEN with 27 checks passed: setup at the slow corner misses by 0.596 ns on 11 of 12,820 endpoints, all of them bits 21 to 31 of the interpolator's `held_4`. That register takes a 16-bit multiply (`operand_4a` times `operand_4b`) in one cycle, 7.25 ns of logic at the slow corner. The item stands in `signoff/pending`.
-- Three attempts at 130 MHz missed (`runs/grade-1.rst` to `runs/grade-5.rst`):
-  1. The flow aimed at 7.69 ns, with the read registers placed beside their SRAM pins, the SRAM clock pins 0.25 ns ahead and the repairs cleaned up (`grade-2`). The SRAM read paths, 230 of the 299 failing endpoints of the release 1.0 database (`grade-1`), closed. Global route then read -1.00 ns on `held_4`.
-  2. The `held_4` registers placed beside their input logic (`grade-3`, `grade-4`): routed, repaired and signed off at -0.596 ns.
-  3. Useful skew on `held_4` by a clock ECO (`grade-5`): -0.27 ns, with scan-shift hold at -0.04 ns on four of their scan inputs. The 0.6 ns skew cap leaves about 0.1 ns more.
+- Release 1.0.1 (117.5 MHz) is the database that `release-2` passed with `signoff run --release`. It is rebuilt from commit `47a5856` or any later commit of main with the same flow inputs: `make signoff` from an empty build folder. The tag `release-1.0.1` marks `47a5856`.
+- Main's database carries the mends of the ring registers (PENDING after ENGINE_RESET, SENSOR_DATA after `rst_n`), the sensor abstract closed over Metal2 to Metal5, and the FIFO write-pointer crossing with a reason that holds and an assertion that checks it. It was laid out once from an empty build folder (synthesis to the power grid at `1de3c7f`, whose inputs to those stages equal those of `47a5856`, and placement to GDS at `47a5856`; 96 minutes of stage time on eleven cores, `signoff-12`).
+- `signoff-12` (`make signoff` at `7b13de2`, whose flow inputs are those of `47a5856`) ended SIGNOFF PASS with 29 checks passed. Its own checks then stopped on the four-state simulation, which Icarus could not compile with the new FIFO assertion; after the script's fix at `3db82f4` all own checks passed on the same database, and `make views` wrote the hand-off views.
+- `signoff130-2` (`make signoff-130`, same database and GDS) ended SIGNOFF OPEN with 27 checks passed: setup at the slow corner misses the 7.69 ns period by 0.472 ns on 7 of 12,815 endpoints, all of them bits of the interpolator's `held_4`. That register takes a 16-bit multiply (`operand_4a` times `operand_4b`) in one cycle. The item stands in `signoff/pending`. Closing the grade needs a pipeline stage in that multiply. The update window allows one (it returns at 33 of 64 cycles), but that RTL change, with its model, bench, mutant and review work, was not made. Three earlier attempts at 130 MHz by the flow alone are in `runs/grade-1.rst` to `runs/grade-5.rst`.
+- Release 1.0, the database that `release-1` passed, is superseded. It is rebuilt from commit `593a687` (tag `release-1.0`; `make signoff` from an empty build folder, about three hours, `runs/signoff-10.rst`) and has the ring register faults and the open sensor band that release 1.0.1 mends.
 
-  Closing the grade needs a pipeline stage in that multiply. The update window allows one (it returns at 33 of 64 cycles), but it is an RTL change, with its model, bench, mutant and review work, and it was not made.
-
-The figures in this README come from the runs named in each row. The runs `signoff-11` and `signoff130-1` are at commit `a88a695`; the later commits add run records and documents only.
+The figures in this README come from the runs named in each row, at the commits named above; later commits add run records and documents only.
 
 ## Targets
 
-Figures of the two speed grades on main's database (`signoff-11` and `signoff130-1`, one database and GDS); release 1.0's figures (`release-1`) are in `runs/release-1.rst`.
+Figures of the two speed grades on main's database (`signoff-12` and `signoff130-2`, one database and GDS). Release 1.0's figures are in `runs/release-1.rst`.
 
-| target | specification | 117.5 MHz grade (`signoff-11`) | 130 MHz grade (`signoff130-1`) |
+| target | specification | 117.5 MHz grade (`signoff-12`) | 130 MHz grade (`signoff130-2`) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 29 checks passed | OPEN, 27 passed, `slack` open |
 | throughput | at most 128 core cycles per event | 128.00 | 128.00 (1.016 M events/s) |
-| cells | about 32,000 in the first estimate; the sign-off size check's planned count is 64,000 | 45,574 after synthesis; 54,346 placed | same database |
+| cells | about 32,000 in the first estimate; the sign-off size check's planned count is 64,000 | 45,548 after synthesis; 54,759 placed | same database |
 | die area | at most 6,921,600 um2 (2,630.88 um square) | 6,921,530 um2 | same |
-| setup, placed, slow corner | slack not below -5% of the period | -0.318 ns with the forwarded clock's path counted, against -0.38 ns at 7.69 ns (`grade-3`, CI step `ci-place-timing`) | same placement |
-| setup, routed and extracted, every mode and corner | slack at least 0 | +0.224 ns | -0.596 ns at the slow corner in func (11 endpoints, `held_4`); +1.669 typical, +2.226 fast; shift and capture +1.381 |
-| hold, routed and extracted, every mode and corner | slack at least 0 | +0.006 ns (fast corner, an SRAM data input) | +0.006 ns |
+| setup, placed, slow corner | slack not below -5% of the period | -0.203 ns with the forwarded clock's path counted, against -0.385 ns at 7.69 ns (`place-9`, CI step `ci-place-timing`) | same placement |
+| setup, routed and extracted, every mode and corner | slack at least 0 | +0.348 ns (slow, func, `held_4[28]`); +1.852 typical, +2.512 fast; shift and capture +1.776 | -0.472 ns at the slow corner in func (7 endpoints, `held_4`); +1.442 typical, +2.102 fast; shift and capture +1.776 |
+| hold, routed and extracted, every mode and corner | slack at least 0 | +0.017 ns (fast, shift and capture, into the ring's LENGTH_ERROR synchronizer); +0.047 ns in func | +0.017 ns |
 | slew, capacitance and fanout | Liberty's limits | met, 28 of 28 items | met, 28 of 28 |
-| clock pin slew | at most 150 ps | at most 40.2 ps | at most 40.2 ps |
+| clock pin slew | at most 150 ps | at most 33.6 ps | at most 33.6 ps |
 | clock insertion from the `clk` pad | at most 3.5 ns | 1.893 ns (slow) | 1.893 ns (slow) |
-| clock skew | at most 0.6 ns | 0.440 ns (slow), 0.424 (typical), 0.381 (fast) | the same with its SDC |
-| static IR drop | at most 3% per rail | 0.43% on VDD, 0.35% on VSS | 0.47% on VDD, 0.38% on VSS |
-| DC current density | within the technology LEF's limits | worst 24.7% of the limit | worst 27.1% |
-| power, sustained workload, typical corner | | 63.88 mW | 68.30 mW |
+| clock skew | at most 0.6 ns | 0.440 ns (slow), 0.423 (typical), 0.380 (fast) | the same with its SDC |
+| static IR drop | at most 3% per rail | 0.40% on VDD, 0.35% on VSS | 0.44% on VDD, 0.38% on VSS |
+| DC current density | within the technology LEF's limits | worst 23.7% of the limit | worst 26.0% |
+| power, sustained workload, typical corner | | 64.48 mW | 68.97 mW |
 | routing layers | every signal and clock wire on Metal1 to Metal5 | Metal2 to Metal5 (`make check-routing-layers`) | same database |
-| routing | no overflow, no violation | 0 overflow; 0 router markers after routing, the repair round and the clock ECO (`grade-4`) | same database |
+| sensor blockage | the sensor blocks Metal1 to Metal5 | only its own nets' Metal2 pin stubs over it, no via, no other net (`make check-sensor-band`, `sensor-1`) | same database |
+| routing | no overflow, no violation | 0 overflow; 0 router markers after routing, the repair round and the clock ECO | same database |
 | DRC, LVS, seal ring and fill | clean | DRC clean with density windows; LVS clean (26 of 26); extra rule decks not run | the same, run again |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | 93.3%, 95.0% |
 | RTL coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
 
-The own checks (`make checks`) ran in `signoff-11`: scan shift and capture on the placed and routed netlists, four-state, clock, current density, routing layers and stranded diodes all passed. `make checks-130` ran the two that depend on the grade (clock with the 130 MHz SDC, current density at the 130 MHz power) in `signoff130-1`, and both passed.
+The own checks (`make checks`) ran in `signoff-12`: scan shift and capture on the placed and routed netlists, four-state, clock, current density, routing layers, stranded diodes and the sensor band all passed. `make checks-130` ran the two that depend on the grade (clock with the 130 MHz SDC, current density at the 130 MHz power) in `signoff130-2`, and both passed.
 
 ## Test command
 
@@ -60,17 +57,20 @@ make ci
 |---|---|
 | `ci-function` | `signoff run signoff/mangabey.toml --only lock,design,bench,coverage,mutants` |
 | `ci-grade` | the 130 MHz grade's func SDC and design description equal what `scripts/grade_sdc.py` writes from the 117.5 MHz ones; the generator must stop on a base SDC without the core clock; `signoff validate` and `signoff run signoff/mangabey-130.toml --only lock,design,bench` (the locked bench at 7.69 ns) |
+| `ci-unit` | the periphery unit benches (`tests/unit/periphery/run.sh`): lint, the `evt_rx`, `ring_ctrl` and `record_out` benches with assertions, each once with a wrong expectation that must fail, the FIFO assertion forced to fire once, and the sensor's Liberty views |
+| `ci-four-state` | the four-state simulation of the RTL in Icarus (`scripts/four_state_sim.sh`), idle and active |
+| `ci-sensor-band` | the sensor abstract routed alone in a small die (`tests/sensor_band/route.tcl`): no router violation and nothing over the outline but the pins' own Metal2 stubs, then a copy of its DEF with a Metal3 wire across the north band, which must fail |
 | `ci-flow` | synthesis, floorplan, scan, power grid and global placement, then the flow's checks (unconstrained endpoints, SDC objects that match nothing, illegal macros, unconnected supplies), each also run once on a planted bad input |
 | `ci-early` | `signoff run signoff/mangabey.toml --early` on the placed database |
 | `ci-model` | the reference model's tests (pytest) |
 | `ci-floorplan` | `scripts/check_floorplan.tcl` on the placed database: utilization, keep-outs, pad sides, macro orientation, scan chains, routing layers |
 | `ci-pinout` | `scripts/pinout.tcl` on the placed database against the committed pinout (`doc/pinout.rst`), then once on a copy with two signal pads swapped, which it must fail |
 | `ci-formal` | `scripts/prove_mutants.sh`: the three mutants that the testbench leaves, proved equivalent to the RTL on their units by k-induction (SymbiYosys), one of them under an update-timing assumption; each unit also has a control mutation that must give a counterexample |
-| `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of 5% of the period in the flow's SDC (-0.38 ns at 7.69 ns), then once against 0 ns, which it must fail |
+| `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of 5% of the period in the flow's SDC (-0.385 ns at 7.69 ns), then once against 0 ns, which it must fail |
 
-A clean clone with an empty HOME passed all seven steps of the time at `a4a301a` (14 minutes). With the eighth, `ci-pinout`, all eight passed at `a2ea479` (17 minutes) and at `593a687` (14 minutes, on three cores) and `cf97f37` (13 minutes, on 15 cores). With the ninth, `ci-grade`, all nine passed at `aefacb0` (17 minutes, on three cores beside a routing run) and at `d38c36b` (14 minutes, on seven cores); the later commits change records and documents only.
+A clean clone with an empty HOME passed all eleven steps of the time at `7b13de2` (10 minutes, on ten cores beside a sign-off run).
 
-`make signoff` rebuilds to GDS, runs the whole sign-off of the 117.5 MHz grade and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. `make signoff-130` runs the 130 MHz grade's sign-off on the same database and GDS, then the own checks that depend on the grade (`make checks-130`), and writes that grade's views under `build/views-130` only once it passes. `SIGNOFF_JOBS=6` lets the two run side by side on 15 cores. Both judge the stage `eco_clock`: routing and finishing (`final`, 62 minutes on twelve threads), one repair round on the routed database (`eco`, 39 minutes), the clock ECO (`eco_clock`, 10 minutes), then the GDS (23 minutes on one core) (`grade-4`). From an empty build folder the whole command takes about three hours on twelve cores, outside CI. The flow's constraints are those of the 130 MHz grade (`constraints/mangabey_func_130.sdc`, written with `design-130.json` by `scripts/grade_sdc.py` from the 117.5 MHz ones), so synthesis and every repair aim at 7.69 ns. `make grade-endpoints GRADE_RUN=build/signoff/NAME` lists and sorts a run's failing setup endpoints against the 130 MHz SDC, `make timing-excerpt` writes the timing excerpt of a sign-off run (with `TIMING_SDC` for the 130 MHz grade), and `make picture` the die picture above.
+`make signoff` rebuilds to GDS, runs the whole sign-off of the 117.5 MHz grade and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. `make signoff-130` runs the 130 MHz grade's sign-off on the same database and GDS, then the own checks that depend on the grade (`make checks-130`), and writes that grade's views under `build/views-130` only once it passes. `SIGNOFF_JOBS=6` lets the two run side by side on 15 cores. Both judge the stage `eco_clock`: routing and finishing (`final`, 51 minutes on twelve threads), one repair round on the routed database (`eco`, 24 minutes), the clock ECO (`eco_clock`, 6 minutes), then the GDS (10 minutes on one core) (`signoff-12`). From an empty build folder the stages take about 100 minutes and the sign-off about 40 more, outside CI. The flow's constraints are those of the 130 MHz grade (`constraints/mangabey_func_130.sdc`, written with `design-130.json` by `scripts/grade_sdc.py` from the 117.5 MHz ones), so synthesis and every repair aim at 7.69 ns. `make grade-endpoints GRADE_RUN=build/signoff/NAME` lists and sorts a run's failing setup endpoints against the 130 MHz SDC, `make timing-excerpt` writes the timing excerpt of a sign-off run (with `TIMING_SDC` for the 130 MHz grade), and `make picture` the die picture above.
 
 | own check | what it judges | seen to fail on |
 |---|---|---|
@@ -80,6 +80,7 @@ A clean clone with an empty HOME passed all seven steps of the time at `a4a301a`
 | `check-current-density` | DC current density of every supply segment against the technology LEF | a planted fault, when the script was written (`4925bf6`) |
 | `check-routing-layers` | every routed signal and clock wire on Metal2 to Metal5 | the same DEF against Metal2 to Metal4 |
 | `check-stranded-diodes` | no net with an antenna diode over 100 um beyond its farthest logic load | the database of `eco-6` (29 nets) |
+| `check-sensor-band` | nothing over the sensor outline on Metal2 to Metal5 but its own nets' Metal2 wires, no via (`scripts/sensor_band.py`) | a copy of the DEF with one Metal3 wire across the north band; the rebuild of `c34c836` with the earlier abstract (`sensor-1`) |
 
 ## Tools
 
@@ -100,27 +101,33 @@ A clean clone with an empty HOME passed all seven steps of the time at `a4a301a`
 
 Closed:
 
-- RTL of every unit, bit-exact with the Python reference model (`model/`), which also writes the test cases. RTL freeze at `7ffb5da`; the one change since, the context store's counts as a packed array in `7b69796`, answers the sign-off `rtl` check of `signoff-1`.
+- RTL of every unit, bit-exact with the Python reference model (`model/`), which also writes the test cases. RTL freeze at `7ffb5da`. Two changes since: the context store's counts as a packed array in `7b69796` (the sign-off `rtl` check of `signoff-1`), and the ring and FIFO mends of `1de3c7f`.
 - Self-checking top-level testbench of ten runs, all passing, with mutants and coverage above their bars. Constraints for the modes `func`, `shift` and `capture`.
+- Ring registers: the command toggle clears on the edge that sets ENGINE_RESET, so PENDING reads 0 from that edge on, and a sensor `done` held high through `rst_n` no longer refills SENSOR_DATA. The ring unit bench has a test for each (`engine_reset_after_table_read`, `sensor_done_held_through_reset`); both fail on the `ring_ctrl` of `c34c836` and pass now (CI step `ci-unit`).
+- The sensor abstract obstructs Metal1 to Metal5 over its whole outline but for its Metal2 pins, reached from the north edge (`sensor-1`, `make check-sensor-band`, CI step `ci-sensor-band`).
+- The FIFO write pointer's crossing entry and SDC comment give the argument that holds (it moves a frame at a time, so several Gray bits change together), and the simulation assertion `read_below_published` checks that no pop takes an unpublished word. It holds in the core bench at 3, 4 and 5 contexts and in the event-input bench, and fires in the event-input bench when its synchronized write pointer is forced ahead.
 - Flow from synthesis to GDS: scan chains stitched by location, the designed clock trunk and H-tree with shift-mode hold repair, electrical and timing repair at global route, routing on Metal2 to Metal5 with antenna repair, one repair round on the routed database, a clock ECO, fill cells, seal ring and fill in the GDS.
 - The detours round the macro rows are treated at their cause (`grt-1`, design review R12). The centre column's vertical tracks went to the interpolator's own nets and to the via stacks under every TopMetal1 strap. TopMetal1 straps at twice the pitch and an 85% cap for the global placer in the column cut the routed detours from 107 to 41 nets (17 to 1 over three times). Setup after routing went from -1.41 ns to +0.03 ns before any repair, so one repair round (`eco-7`) replaces the three of `eco-4` to `eco-6`. The IR drop rose from 0.30% to 0.47%, against 3%.
 - The repair round takes the antenna diodes off every net that it repairs and deletes them after its last antenna round; `make check-stranded-diodes` finds no net with a far diode on `eco` (`eco-6` had 29).
-- Placed timing meets its target once the forwarded clock's own path is counted (`place-8`, CI step `ci-place-timing`).
+- Placed timing meets its target once the forwarded clock's own path is counted (`place-8`, CI step `ci-place-timing`), with the placement's setup repair bounded at 1,000 passes (`place-9`).
 - The clock ECO (`flow/eco_clock.tcl`, `eco_clock-2`) gives each register that the tree builder hung on a branch net a leaf within Liberty's fanout limit of 8: the nearest leaf if it drives fewer than 8 clock pins, else a leaf buffer of its own beside the register.
-- Release 1.0: `signoff run signoff/mangabey.toml --release` passed on the signed-off database (`release-1`, `runs/release-1.rst`, timing excerpt `runs/release-1-timing.txt`).
+- Release 1.0.1: `signoff run signoff/mangabey.toml --release` passed on main's database (`release-2`, `runs/release-2.rst`, timing excerpt `runs/release-2-timing.txt`). Release 1.0 (`release-1`) is superseded.
 - Hand-off: `make views` (GDS, LEF, Liberty at three corners, both netlists, SPEF at three corners, SDC of every mode, the sensor's views), the pinout of all 48 pads (`doc/pinout.rst`, checked in CI), the timing excerpt script and the integration notes (`doc/integration.rst`).
-- 130 MHz grade, as far as it goes: the locked limits, `signoff/mangabey-130.toml`, the grade's SDC and design description, `make signoff-130`, and a flow aimed at 7.69 ns whose database passes the 117.5 MHz sign-off (`signoff-11`) and misses 130 MHz on one multiply only (`signoff130-1`). Views and the timing excerpt take a grade's SDC; the 117.5 MHz views and both grades' timing excerpts (`runs/signoff-11-timing.txt`, `runs/signoff130-1-timing.txt`) were written.
+- 130 MHz grade, as far as it goes: the locked limits, `signoff/mangabey-130.toml`, the grade's SDC and design description, `make signoff-130`, and a flow aimed at 7.69 ns whose database passes the 117.5 MHz sign-off (`signoff-12`) and misses 130 MHz on one multiply only (`signoff130-2`). Views and the timing excerpt take a grade's SDC; the 117.5 MHz views and both grades' timing excerpts (`runs/release-2-timing.txt`, `runs/signoff130-2-timing.txt`) were written.
+- Scripts that the signed-off flow no longer runs stay in the tree, outside `make signoff` and CI: the further repair rounds `flow/eco2.tcl` and `flow/eco3.tcl` (`make eco2`, `make eco3`), which ran at `0ea0cca` (`eco-5`, `eco-6`), and the useful-skew option of `flow/eco_clock.tcl` (`eco_clock_skew_patterns`, empty by default), which ran at `a88a695` (`grade-5`).
 
 Open:
 
-- The 130 MHz grade: setup -0.596 ns on `held_4` (`signoff/pending`, row `mangabey-130:slack`). Its views and its `--release` run wait for a passing sign-off, and release 1.1 is not declared.
-- No `--release` run was made on main's database at 117.5 MHz; release 1.0 stays the one that `release-1` passed.
+- The 130 MHz grade: setup -0.472 ns on `held_4` (`signoff/pending`, row `mangabey-130:slack`). Its views and its `--release` run wait for a passing sign-off, and release 1.1 is not declared.
 - The surviving mutants and the other weaknesses below.
 
 Known weaknesses:
 
-- Hold on main's database is +0.006 ns at the fast corner (an SRAM write-data input), against +0.048 ns in release 1.0.
-
+- Hold on main's database is +0.017 ns at the fast corner in shift and capture (into the ring's LENGTH_ERROR synchronizer) and +0.047 ns in func, against +0.048 ns in release 1.0.
+- The ring's `done` edge detector takes no conversion whose `done` rises while `rst_n` is still low; the interface promises capture only for a conversion that ends after the release, and no test covers that case.
+- The four-state simulation runs without the FIFO assertion, which Icarus cannot read; the Verilator benches run it.
+- OpenROAD's `repair_timing` aborted (`sta::RequiredCmp::requiredsSave`) on the netlist of the first form of the ring mend; the committed form places, but the fault is the tool's and can return with another netlist (`place-9`).
+- The sensor band is judged on the abstract only; the analog layout's own metal under the pins is not known (`sensor-1`).
 - The scan capture check takes its expected values from the placed netlist (`scan-2`), so a fault in both netlists passes. It simulates one load pattern and one capture edge without timing.
 - The 512 flops fed by SRAM read data are masked in the capture comparison.
 - There are no ATPG patterns and no fault coverage figure.
