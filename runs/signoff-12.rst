@@ -141,6 +141,15 @@ The FIFO assertion fired under the event-input bench's forced overread::
 
 and never in the core bench's cases at 3, 4 and 5 contexts, where it is compiled in.
 
+The same causes elsewhere
+-------------------------
+
+The RTL, the crossing entries and the views were read for the same three kinds of fault, and no other case was found:
+
+- A register cleared by a clocked branch while its partner synchronizer clears asynchronously: the core side of the table handshake clears its answer toggle and its request synchronizer with the same asynchronous core reset. The STATUS flags' synchronizers are reset only by ``rst_n`` and empty within three ring cycles of the engine reset, as the interface now states.
+- An edge detector whose reset value does not match a level that survives the reset: the only other one is ``evt_rx``'s frame capture, which already resets to 1, so a frame running at the release is skipped.
+- A crossing reason or abstract that claims more than the design has: the FIFO read pointer does move one count per pop, and now has an entry of its own; the other entries were read against the RTL and hold. The chip's own hand-off LEF is written with every used layer obstructed (``write_abstract_lef -bloat_occupied_layers``), and the SRAM views are the kit's.
+
 Not run
 -------
 
