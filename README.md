@@ -43,7 +43,7 @@ Figures of the two speed grades on main's database (`signoff-12` and `signoff130
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | 93.3%, 95.0% |
 | RTL coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
 
-The own checks (`make checks`) ran in `signoff-12`: scan shift and capture on the placed and routed netlists, four-state, clock, current density, routing layers, stranded diodes and the sensor band all passed. `make checks-130` ran the two that depend on the grade (clock with the 130 MHz SDC, current density at the 130 MHz power) in `signoff130-2`, and both passed.
+The own checks (`make checks`) ran on the database of `signoff-12`, once more after the four-state script's fix at `3db82f4`: scan shift and capture on the placed and routed netlists, four-state, clock, current density, routing layers, stranded diodes and the sensor band all passed. `make checks-130` ran the two that depend on the grade (clock with the 130 MHz SDC, current density at the 130 MHz power) in `signoff130-2`, and both passed.
 
 ## Test command
 
