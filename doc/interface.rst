@@ -339,7 +339,7 @@ Resets
      - minimum length
    * - ``rst_n`` low
      - everything
-     - a conversion running in the sensor, which ends after the release and sets DONE and CODE
+     - a conversion running in the sensor, which sets DONE and CODE if its ``done`` rises at the fourth ``ring_clk`` edge after the pin rises or later; one whose ``done`` rises earlier may be lost
      - 300 ns with ``clk``, ``evt_in_clk`` and ``ring_clk`` running
    * - CONTROL.ENGINE_RESET set
      - the engine: ``evt_rx``, FIFO, loader, contexts, scheduler, datapath, record output, STATUS

@@ -124,7 +124,7 @@ Open:
 Known weaknesses:
 
 - Hold on main's database is +0.017 ns at the fast corner in shift and capture (into the ring's LENGTH_ERROR synchronizer) and +0.047 ns in func, against +0.048 ns in release 1.0.
-- The ring's `done` edge detector takes no conversion whose `done` rises while `rst_n` is still low; the interface promises capture only for a conversion that ends after the release, and no test covers that case.
+- No bench runs a sensor conversion through `rst_n` whose `done` rises near the release, so the limit in the interface's Resets table (keeps column for `rst_n`) is not tested.
 - The four-state simulation runs without the FIFO assertion, which Icarus cannot read; the Verilator benches run it.
 - OpenROAD's `repair_timing` aborted (`sta::RequiredCmp::requiredsSave`) on the netlist of the first form of the ring mend; the committed form places, but the fault is the tool's and can return with another netlist (`place-9`).
 - The sensor band is judged on the abstract only; the analog layout's own metal under the pins is not known (`sensor-1`).
