@@ -370,7 +370,7 @@ The hub (loader, context store, scheduler, interpolator and solver) is given a p
 
 The sensor's 25 um keep-out holds no cell and no core strap. AVDD and AVSS run on TopMetal2 from their south pads to the sensor's pins. The analog pad's core-side pin is on Metal2 and Metal3 only, so each strap starts with a 10 um via stack in the 12.9 um between the pad and the core ring, and both south ring segments are cut over the two straps with 5 um of clearance. The cut leaves the two ring halves joined through the other three sides and the TopMetal1 straps.
 
-The power grid uses Metal1 rails, Metal5 straps across the macros' Metal4 supply pins and over the rows, TopMetal1 vertical and TopMetal2 horizontal straps, and a core ring fed from the four VDD and four VSS pads. Signals route on Metal2 to Metal5.
+The power grid uses Metal1 rails, Metal5 straps across the macros' Metal4 supply pins and over the rows, TopMetal1 vertical and TopMetal2 horizontal straps, and a core ring fed from the four VDD and four VSS pads. The ring's VDD and VSS sides are 10 um wide, vertical on TopMetal1 and horizontal on TopMetal2, 5 um apart, with the outer side's outer edge 30 um from the core. The kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um that runs more than 50 um alongside, which the sign-off DRC does not report, so ``make check-tm2-wide-space`` judges it on the GDS. Signals route on Metal2 to Metal5.
 
 Clock tree
 ----------

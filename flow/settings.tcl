@@ -80,9 +80,11 @@ set scan_first_stage_patterns {*/meta$*}
 
 # power grid
 set pdn_rail_width 0.44
+# The ring's sides are wider than 5 um and run far longer than 50 um side by side, so the kit's rule TM2.bR
+# asks 5 um between the VDD and VSS sides on TopMetal2. The ring keeps its outer edge 30 um from the core.
 set pdn_ring_width 10.0
-set pdn_ring_spacing 4.0
-set pdn_ring_offset 6.0
+set pdn_ring_spacing 5.0
+set pdn_ring_offset 5.0
 set pdn_metal5_width 2.2
 set pdn_metal5_pitch 37.8
 set pdn_top1_width 4.0

@@ -1,11 +1,13 @@
-.PHONY: checks check-scan check-scan-placed check-scan-routed check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes check-sensor-band
+.PHONY: checks check-scan check-scan-placed check-scan-routed check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes check-sensor-band \
+  check-tm2-wide-space
 
 CHECKS ?= build/checks
 SIGNOFF_OUT ?= build/signoff/mangabey
 # the func SDC of the grade that the clock check judges (the flow's FUNC_SDC is that of the 130 MHz grade)
 CHECK_SDC ?= constraints/mangabey_func.sdc
 
-checks: check-scan check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes check-sensor-band
+checks: check-scan check-four-state check-clock check-current-density check-routing-layers check-stranded-diodes check-sensor-band \
+  check-tm2-wide-space
 
 # The placed netlist, made before the clock tree and the repairs, gives the expected capture of the routed one.
 # Both keep the chain report of placement, because no later stage restitches the chains.
@@ -62,3 +64,15 @@ check-sensor-band: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.def
 	  if $(SENSOR_BAND) --def $(CHECKS)/sensor_band/bad.def --check > $(CHECKS)/sensor_band/bad.log 2>&1; \
 	  then echo "FAIL sensor band: passed with a Metal3 wire across the band"; exit 1; \
 	  else echo "bad input caught: $$(tail -n 1 $(CHECKS)/sensor_band/bad.log)"; fi; } 2>&1 | tee $(CHECKS)/sensor_band.log
+
+# The kit's rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um, over a run of more than 50 um) on the
+# judged stage's GDS; the sign-off DRC does not report it. A planted layout with five markers must give five.
+check-tm2-wide-space: $(BUILD)/$(SIGNOFF_STAGE)/mangabey.gds
+	@mkdir -p $(CHECKS)/tm2_wide_space
+	@{ $(PYTHON_EXE) scripts/tm2_wide_space.py --gds $< && \
+	  $(PYTHON_EXE) scripts/tm2_wide_space.py --plant $(CHECKS)/tm2_wide_space/planted.gds > /dev/null && \
+	  if $(PYTHON_EXE) scripts/tm2_wide_space.py --gds $(CHECKS)/tm2_wide_space/planted.gds > $(CHECKS)/tm2_wide_space/planted.log 2>&1; \
+	  then echo "FAIL TM2.bR: passed the planted layout"; exit 1; \
+	  elif ! grep -qx "FAIL TM2.bR: 5 markers" $(CHECKS)/tm2_wide_space/planted.log; \
+	  then echo "FAIL TM2.bR: the planted layout did not give its five markers"; cat $(CHECKS)/tm2_wide_space/planted.log; exit 1; \
+	  else echo "bad input caught: $$(tail -n 1 $(CHECKS)/tm2_wide_space/planted.log)"; fi; } 2>&1 | tee $(CHECKS)/tm2_wide_space.log
