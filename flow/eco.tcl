@@ -172,7 +172,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # Both corners share this session, so the forwarded clock's latency mixes them at the record outputs and shows
 # misses that sign-off, one corner at a time, does not see. Both checks there are left to flow/record_timing.tcl.
 set_false_path -to [get_ports {evt_out_data[*] evt_out_frame}]
-repair_setup_without_chains -setup_margin $eco_setup_margin -repair_tns 100
+eco_repair_setup_without_round_chains $before -setup_margin $eco_setup_margin -repair_tns 100
 # The func constraints hold scan_en and test_mode by case analysis, so the repair above leaves their trees alone,
 # and eco-3 left the scan_en tree at 2.94 ns against the 2.51 ns slew limit. Freed, they get an electrical repair of
 # their own. The trees were buffered before global routing, so each of their nets is small here; the stall of

@@ -54,3 +54,75 @@ proc eco_buffer_extracted_violators {buffer_cell report} {
   puts "eco: [dict size $drivers] extracted violators' nets buffered"
   return $count
 }
+
+# The round's setup repair with its rebuffer chains removed and the repair run again by sizing, as
+# repair_setup_without_chains (flow/settings.tcl) does at global route, but only the chain buffers that this round
+# inserted are removed; those that the routed database already held stay. Removing a buffer merges the global routes
+# of its two nets, and on the routed database of 139a67e that merge stopped OpenROAD with GRT-0703 ("No segment was
+# found in the routing that connects to the pin position") at rebuffer6499, a routed buffer at the end of a chain of
+# this round's buffers, while the round's own buffers before it were removed without fault. A chain is, as there,
+# four or more one-load rebuffer cells in a row. $before holds the names of the cells present before the round.
+proc eco_repair_setup_without_round_chains {before args} {
+  repair_timing -setup {*}$args
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *rebuffer* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {[string match *rebuffer* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      dict set next $name [$load getName]
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set chains 0
+  set removed {}
+  set kept {}
+  dict for {head -} $next {
+    if {[dict exists $has_previous $head]} {
+      continue
+    }
+    set chain [list $head]
+    set name $head
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] < 4} {
+      continue
+    }
+    incr chains
+    foreach name $chain {
+      if {[dict exists $before $name]} {
+        lappend kept $name
+      } else {
+        lappend removed $name
+      }
+    }
+  }
+  # remove_buffers with no argument would strip every buffer, the clock tree too
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  puts "eco: rebuffer chains: $chains of 4 or more buffers, [llength $removed] of this round's buffers removed,\
+    [llength $kept] routed ones left: $kept"
+  if {[llength $removed] > 0} {
+    repair_timing -setup {*}$args -skip_buffering
+  }
+}
