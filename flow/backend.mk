@@ -66,7 +66,7 @@ $(BUILD)/eco/mangabey.gds: $(BUILD)/eco/mangabey.def flow/gds.py flow/settings.t
 	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco,gds)
 
 # registers on branch nets of the clock tree moved to their nearest leaf buffer, wires only, on the round's database
-$(BUILD)/eco_clock/inputs.sha256: FORCE flow/eco_clock.tcl flow/settings.tcl $(BUILD)/eco/mangabey.odb $(FUNC_SDC)
+$(BUILD)/eco_clock/inputs.sha256: FORCE flow/eco_clock.tcl flow/eco_targets.tcl flow/settings.tcl $(BUILD)/eco/mangabey.odb $(FUNC_SDC)
 	$(call stamp,kit route extract)
 
 $(BUILD)/eco_clock/mangabey.odb: $(BUILD)/eco_clock/inputs.sha256

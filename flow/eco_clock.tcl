@@ -14,6 +14,12 @@ foreach {name value} [subst {
   eco_clock_fanout_limit 8
   eco_clock_skew_patterns {}
   eco_clock_skew_cell sg13g2_dlygate4sd1_1
+  eco_clock_buffer_violators 1
+  eco_clock_spef_dir build/backend/eco
+  eco_clock_buffer_cell sg13g2_buf_4
+  eco_clock_antenna_rounds 6
+  route_diode sg13g2_antennanp
+  route_antenna_margin 30
   finish_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
   extract_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -218,9 +224,39 @@ dict for {leaf_name insts} $by_leaf {
   incr delayed
 }
 
-# The new leaf buffers and delay cells are legalized with every other cell locked, and the fillers are placed again
-# after routing.
-if {$buffered + $delayed > 0} {
+# Drivers over their Liberty slew or capacitance limit in the repair round's extracted parasitics get a buffer beside
+# them, which then drives the whole net, as at the start of a round (flow/eco_targets.tcl). The round judges the nets
+# that it changes by their placement, so a net that it buffered can end over a limit once routed: its fanout
+# buffer fanout7588, a buf_1 driving five loads up to 460 um away, read 314.6 fF against 300 fF in the sign-off of
+# signoff-13, and 0.31 pF in the round's own report. Only core cells are buffered; pad pins are left to the
+# sign-off command's pad entries.
+set violators 0
+if {$eco_clock_buffer_violators} {
+  source flow/eco_targets.tcl
+  foreach corner {slow fast} {
+    if {![file exists $eco_clock_spef_dir/$corner.spef]} {
+      utl::error FLW 712 "no extracted parasitics of the repair round in $eco_clock_spef_dir"
+    }
+    read_spef -corner $corner $eco_clock_spef_dir/$corner.spef
+  }
+  set violators [eco_buffer_extracted_violators $eco_clock_buffer_cell $out/electrical_targets.rpt]
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed_before [$inst getName]] || [[$inst getMaster] getName] ne $eco_clock_buffer_cell} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco_clock: $violators extracted violators' nets buffered"
+}
+
+# The new leaf buffers, delay cells and violators' buffers are legalized with every other cell locked, and the
+# fillers are placed again after routing.
+if {$buffered + $delayed + $violators > 0} {
   remove_fillers
   set kept {}
   foreach inst [$block getInsts] {
@@ -268,7 +304,29 @@ dict for {name net} $touched {
 puts "eco_clock: $moved registers moved to a leaf, $buffered given a leaf of their own, $delayed delay cells for useful skew, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $out/drc.rpt -verbose 1
+# Antenna rounds as in the repair round (flow/eco.tcl): diodes only, with the routed cells locked around the repair.
+# The violators' buffers of signoff-13 left one net over the antenna ratio.
+set route_args [list -output_drc $out/drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= $eco_clock_antenna_rounds} {incr round} {
+  set violations [check_antennas]
+  if {$violations == 0} {
+    break
+  }
+  puts "antenna round $round: $violations nets"
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend kept $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin -diode_only
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_route {*}$route_args
+}
 if {![design_is_routed]} {
   utl::error FLW 703 "design has unrouted nets after the clock ECO"
 }
@@ -287,7 +345,7 @@ set antennas [check_antennas]
 if {$antennas > 0} {
   utl::error FLW 705 "$antennas antenna violations after the clock ECO"
 }
-if {$buffered + $delayed > 0} {
+if {$buffered + $delayed + $violators > 0} {
   filler_placement $finish_fill_cells
   check_placement
 }
