@@ -51,7 +51,7 @@ $(BUILD)/final/mangabey.odb: $(BUILD)/final/inputs.sha256
 
 $(BUILD)/final/mangabey.def $(BUILD)/final/mangabey.v: $(BUILD)/final/mangabey.odb
 
-$(BUILD)/final/mangabey.gds: $(BUILD)/final/mangabey.def flow/gds.py flow/settings.tcl
+$(BUILD)/final/mangabey.gds: $(BUILD)/final/mangabey.def $(BUILD)/final/mangabey.odb flow/gds.py flow/settings.tcl
 	$(call timed,$(PYTHON_EXE) flow/gds.py,gds)
 
 $(BUILD)/eco/inputs.sha256: FORCE flow/eco.tcl flow/eco_targets.tcl flow/settings.tcl $(BUILD)/final/mangabey.odb $(FUNC_SDC)
@@ -62,7 +62,7 @@ $(BUILD)/eco/mangabey.odb: $(BUILD)/eco/inputs.sha256
 
 $(BUILD)/eco/mangabey.def: $(BUILD)/eco/mangabey.odb
 
-$(BUILD)/eco/mangabey.gds: $(BUILD)/eco/mangabey.def flow/gds.py flow/settings.tcl
+$(BUILD)/eco/mangabey.gds: $(BUILD)/eco/mangabey.def $(BUILD)/eco/mangabey.odb flow/gds.py flow/settings.tcl
 	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco,gds)
 
 # registers on branch nets of the clock tree moved to their nearest leaf buffer, wires only, on the round's database
@@ -74,7 +74,7 @@ $(BUILD)/eco_clock/mangabey.odb: $(BUILD)/eco_clock/inputs.sha256
 
 $(BUILD)/eco_clock/mangabey.def: $(BUILD)/eco_clock/mangabey.odb
 
-$(BUILD)/eco_clock/mangabey.gds: $(BUILD)/eco_clock/mangabey.def flow/gds.py flow/settings.tcl
+$(BUILD)/eco_clock/mangabey.gds: $(BUILD)/eco_clock/mangabey.def $(BUILD)/eco_clock/mangabey.odb flow/gds.py flow/settings.tcl
 	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco_clock,gds)
 
 eco_clock: $(BUILD)/eco_clock/mangabey.odb
@@ -89,7 +89,7 @@ $(BUILD)/eco2/mangabey.odb: $(BUILD)/eco2/inputs.sha256
 
 $(BUILD)/eco2/mangabey.def: $(BUILD)/eco2/mangabey.odb
 
-$(BUILD)/eco2/mangabey.gds: $(BUILD)/eco2/mangabey.def flow/gds.py flow/settings.tcl
+$(BUILD)/eco2/mangabey.gds: $(BUILD)/eco2/mangabey.def $(BUILD)/eco2/mangabey.odb flow/gds.py flow/settings.tcl
 	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco2,gds)
 
 # the third round, on the second round's database and its extraction, with the extracted violators buffered first
@@ -102,7 +102,7 @@ $(BUILD)/eco3/mangabey.odb: $(BUILD)/eco3/inputs.sha256
 
 $(BUILD)/eco3/mangabey.def: $(BUILD)/eco3/mangabey.odb
 
-$(BUILD)/eco3/mangabey.gds: $(BUILD)/eco3/mangabey.def flow/gds.py flow/settings.tcl
+$(BUILD)/eco3/mangabey.gds: $(BUILD)/eco3/mangabey.def $(BUILD)/eco3/mangabey.odb flow/gds.py flow/settings.tcl
 	$(call timed,$(PYTHON_EXE) flow/gds.py --def $< --output $@ --scratch build/backend/gds_eco3,gds)
 
 # The abstract, netlist and constraints take one session, and each corner's model and parasitics one more.
