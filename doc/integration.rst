@@ -6,7 +6,7 @@ Mangabey-POS is delivered as one flat chip, ``mangabey``, 2,630.88 um square, wi
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views under ``build/views/`` from the signed-off stage (``SIGNOFF_STAGE``, now ``eco_clock``, the clock ECO on the repair round's database; release 1.0.1 is that database as judged by run release-2) and its GDS. None of them is committed. The abstract, both netlists and the constraints come from one OpenROAD session, and each corner's Liberty model and SPEF from a session of its own, because with several corners loaded the fast model takes the slow clock-to-output delays.
+``make views`` writes the hand-off views under ``build/views/`` from the signed-off stage (``SIGNOFF_STAGE``, now ``eco_clock``, the clock ECO on the repair round's database; release 1.0.2 is that database as judged by run release-3) and its GDS. None of them is committed. The abstract, both netlists and the constraints come from one OpenROAD session, and each corner's Liberty model and SPEF from a session of its own, because with several corners loaded the fast model takes the slow clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ The constraints reserve 0.255 ns of setup and 0.05 ns of hold uncertainty on eve
 Board timing
 ------------
 
-The board must meet the delays and loads that ``constraints/mangabey_func.sdc`` assumes at the pads. Every input is driven with a 0.5 ns transition. Delays are counted from the rising edge of the reference clock at its pad. The slacks are the worst over the three corners in run release-2 (the release run), and show how much of each budget is left.
+The board must meet the delays and loads that ``constraints/mangabey_func.sdc`` assumes at the pads. Every input is driven with a 0.5 ns transition. Delays are counted from the rising edge of the reference clock at its pad. The slacks are the worst over the three corners in run release-3 (the release run), and show how much of each budget is left.
 
 .. list-table::
    :header-rows: 1
@@ -114,19 +114,19 @@ The board must meet the delays and loads that ``constraints/mangabey_func.sdc`` 
      - input 4.5 ns, 1.0 ns
      -
      - data stable from 4.5 ns after one edge until 1.0 ns after the next
-     - 2.223 ns, 0.335 ns
+     - 2.220 ns, 0.335 ns
    * - ``evt_in_busy``
      - ``evt_in_clk``
      - output 3.0 ns, -1.0 ns
      - 10 pF
      - the sender needs at most 3.0 ns of setup and 1.0 ns of hold, board skew included
-     - 0.574 ns, 1.023 ns
+     - 0.580 ns, 1.021 ns
    * - ``evt_out_data[7:0]``, ``evt_out_frame``
      - ``evt_out_clk``
      - output 7.5 ns, -1.0 ns
      - 10 pF
      - the receiver needs at most 7.5 ns of setup and 1.0 ns of hold
-     - 3.130 ns, 1.997 ns
+     - 3.440 ns, 1.992 ns
    * - ``evt_out_clk``
      -
      -
@@ -138,23 +138,23 @@ The board must meet the delays and loads that ``constraints/mangabey_func.sdc`` 
      - input 45 ns, 0 ns
      -
      - data stable from 45 ns after one edge until the next edge
-     - 45.497 ns, 0.590 ns
+     - 45.603 ns, 0.518 ns
    * - ``ring_out``
      - ``ring_clk``
      - output 50 ns, 0 ns
      - 5 pF
      - the host needs at most 50 ns of setup and no hold
-     - 39.869 ns, 3.339 ns
+     - 40.008 ns, 3.319 ns
    * - ``alert``
      - ``ring_clk``
      - output 50 ns, 0 ns
      - 5 pF
      - as ``ring_out``
-     - 40.206 ns, 3.257 ns
+     - 40.198 ns, 3.265 ns
 
 The 10 pF and 5 pF loads lie above the output pads' own Liberty capacitance limit but inside the range of their delay tables, and the sign-off holds them to those tables. ``rst_n`` is asynchronous and has no board timing beyond its minimum length. ``test_mode`` and ``scan_en`` must be tied low in operation.
 
-The figures come from ``make timing-excerpt`` on the release run's folder (``runs/release-2-timing.txt``), which also lists the worst path of every mode and corner and the slacks at each corner.
+The figures come from ``make timing-excerpt`` on the release run's folder (``runs/release-3-timing.txt``), which also lists the worst path of every mode and corner and the slacks at each corner.
 
 Start-up
 --------
@@ -255,7 +255,7 @@ The sensor's views were written from the analog team's interface figures, not ex
 
 The delay tables span input transitions of 0.05 to 0.5 ns and loads of 5 to 200 fF. The outputs allow at most 0.2 pF, every pin at most 1.5 ns of transition, and ``clk`` needs 10 ns high and low. The Liberty files state no internal power. The LEF gives the 240 x 180 um outline, the signal pins on Metal2 at the north edge, AVDD and AVSS on TopMetal2, and obstructions over the whole outline on Metal1 and Metal3 to Metal5. Metal2 is obstructed over the whole outline except each pin and a 0.24 um clearance around its sides and foot, which is narrower than a wire with its spacing, so every pin is reached on Metal2 from the north edge and no other wire or via can enter. The GDS streams the sensor as this abstract. The behavioral model ``views/temp_sensor_model.sv`` starts a conversion on ``start`` while idle, ends it 20 clock cycles later with ``done`` high, and returns a fixed code for each select (312, 512, 712 and 1000 for SEL 0 to 3).
 
-Each corner pairs the sensor's delays with the core's. AVDD is a supply of its own, so the sensor can be fast while the core is slow. In run release-2 the hold slack of the paths from ``code`` and ``done`` is at least 5.97 ns at the slow corner, with 6 ns in the view, so the 1 ns figure there would still leave about 0.97 ns. The checks at ``start`` and ``sel`` use the same figures at every corner, and their least hold slack is 0.32 ns at the fast corner.
+Each corner pairs the sensor's delays with the core's. AVDD is a supply of its own, so the sensor can be fast while the core is slow. In run release-3 the hold slack of the paths from ``code`` and ``done`` is at least 5.97 ns at the slow corner, with 6 ns in the view, so the 1 ns figure there would still leave about 0.97 ns. The checks at ``start`` and ``sel`` use the same figures at every corner, and their least hold slack is 0.33 ns at the fast corner.
 
 Replacing the views
 ~~~~~~~~~~~~~~~~~~~
@@ -281,19 +281,19 @@ After any of these, the whole sign-off runs again, and the board figures of this
 Power and IR drop
 -----------------
 
-The figures are those of run release-2, on the workload run (``test=workload``, one event every 128 core cycles) in mode ``func`` at the typical corner, with ``clk`` at 8.51 ns, ``evt_in_clk`` at 10 ns and ``ring_clk`` at 100 ns.
+The figures are those of run release-3, on the workload run (``test=workload``, one event every 128 core cycles) in mode ``func`` at the typical corner, with ``clk`` at 8.51 ns, ``evt_in_clk`` at 10 ns and ``ring_clk`` at 100 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release-2
+     - release-3
    * - total power
-     - 64.48 mW
+     - 64.47 mW
    * - internal, switching, leakage
-     - 33.84 mW, 30.63 mW, 0.016 mW
+     - 33.84 mW, 30.62 mW, 0.016 mW
    * - clock network, sequential, combinational
-     - 19.66 mW, 20.08 mW, 0.92 mW
+     - 19.65 mW, 20.08 mW, 0.92 mW
    * - pads, macros
      - 23.80 mW, 0.029 mW
    * - energy over the workload window of 2.145 ms
@@ -301,7 +301,7 @@ The figures are those of run release-2, on the workload run (``test=workload``, 
    * - IR drop, VDD (worst rail)
      - 0.40% (4.84 mV)
    * - IR drop, VSS
-     - 0.35% (4.16 mV)
+     - 0.35% (4.15 mV)
    * - IR drop, AVDD and AVSS
      - 0%
    * - IR drop limit (the specification's)
@@ -312,11 +312,11 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 130 MHz speed grade
 -------------------
 
-This grade is not released: its sign-off on the present database, run signoff130-2, ended OPEN on setup. The slow corner misses the 7.69 ns period by 0.472 ns inside the interpolator. The figures below show what the board would see from this database. They are not a data sheet.
+This grade is not released: its sign-off on the present database, run signoff130-3, ended OPEN on setup. The slow corner misses the 7.69 ns period by 0.154 ns inside the interpolator. The figures below show what the board would see from this database. They are not a data sheet.
 
 The grade changes only the core clock. ``clk`` runs at 7.69 ns (130 MHz) and ``evt_out_clk`` at 15.38 ns (65 MHz), still ``clk`` divided by 2 on its falling edge. The chip completes one event every 128 cycles, 1.016 M events/s. ``evt_in_clk``, ``ring_clk``, the test modes, the pads and every board budget and load stay as in the tables above. The grade's constraints are ``constraints/mangabey_func_130.sdc``. Besides the clock, they scale the clock-domain bounds of one and two core periods to 7.69 and 15.38 ns, and the record outputs keep their multicycle, which gives an 11.54 ns setup relation at this period.
 
-Board-side slacks, the worst over the three corners in run signoff130-2 (``runs/signoff130-2-timing.txt``):
+Board-side slacks, the worst over the three corners in run signoff130-3 (``runs/signoff130-3-timing.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -330,34 +330,34 @@ Board-side slacks, the worst over the three corners in run signoff130-2 (``runs/
      - ``evt_in_clk``
      - input 4.5 ns, 1.0 ns
      -
-     - 1.403 ns, 0.335 ns
+     - 1.400 ns, 0.335 ns
    * - ``evt_in_busy``
      - ``evt_in_clk``
      - output 3.0 ns, -1.0 ns
      - 10 pF
-     - 0.574 ns, 1.023 ns
+     - 0.580 ns, 1.021 ns
    * - ``evt_out_data[7:0]``, ``evt_out_frame``
      - ``evt_out_clk``
      - output 7.5 ns, -1.0 ns
      - 10 pF
-     - 1.900 ns, 1.587 ns
+     - 2.210 ns, 1.582 ns
    * - ``ring_in``, ``ring_update``
      - ``ring_clk``
      - input 45 ns, 0 ns
      -
-     - 45.497 ns, 0.590 ns
+     - 45.603 ns, 0.518 ns
    * - ``ring_out``
      - ``ring_clk``
      - output 50 ns, 0 ns
      - 5 pF
-     - 39.869 ns, 3.339 ns
+     - 40.008 ns, 3.319 ns
    * - ``alert``
      - ``ring_clk``
      - output 50 ns, 0 ns
      - 5 pF
-     - 40.206 ns, 3.257 ns
+     - 40.198 ns, 3.265 ns
 
-The record outputs keep 1.900 ns of setup against the receiver's 7.5 ns at 65 MHz. The input bus at ``evt_in_clk`` keeps 1.403 ns. The bus crosses into ``clk`` through the FIFO, and the bound of one core period on that crossing is met. At the typical corner, on the workload run with ``clk`` at 7.69 ns, the database draws 68.97 mW, of which 24.57 mW is pads and 21.50 mW is the clock network. The static IR drop is 0.44% on VDD and 0.38% on VSS, and the worst DC current density is 26.0% of the technology LEF's limit (``make checks-130``).
+The record outputs keep 2.210 ns of setup against the receiver's 7.5 ns at 65 MHz. The input bus at ``evt_in_clk`` keeps 1.400 ns. The bus crosses into ``clk`` through the FIFO, and the bound of one core period on that crossing is met. At the typical corner, on the workload run with ``clk`` at 7.69 ns, the database draws 68.96 mW, of which 24.57 mW is pads and 21.50 mW is the clock network. The static IR drop is 0.44% on VDD and 0.38% on VSS, and the worst DC current density is 29.9% of the technology LEF's limit (``make checks-130``).
 
 Not run
 -------

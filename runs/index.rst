@@ -539,8 +539,53 @@ The testbench, coverage and mutant figures come from the CI step ``ci-function``
      - 0
      - clean; LVS clean; SIGNOFF PASS, 30 passed, ``record`` within 2% of ``signoff-12``
      - 45,548 / 888,080 (final)
+   * - ``signoff-13``
+     - ``fcdc914``, a build from an empty folder with the ring sides 5 um apart
+     - ``make signoff`` (117.5 MHz) on ``eco_clock``
+     - +0.666 (func, slow corner, register to register)
+     - 0
+     - +0.045 (shift and capture, fast)
+     - 0
+     - clean; LVS clean; SIGNOFF FAIL, 28 passed, ``electrical`` failed on ``fanout7588/X`` (314.6 fF against 300 fF)
+     - 45,548 / 888,058 (final)
+   * - ``signoff-14``
+     - ``748ec26``, the clock ECO buffering the round's extracted violators
+     - ``make signoff`` (117.5 MHz) on ``eco_clock``
+     -
+     -
+     -
+     - 0
+     - SIGNOFF FAIL, 27 passed, ``drc`` and ``lvs`` on the GDS of ``signoff-13``, which make had not streamed again
+     -
+   * - ``signoff-15``
+     - ``db009d4`` on the same build
+     - ``make signoff`` (117.5 MHz) on ``eco_clock``
+     - +0.580 (func, slow corner, output ``evt_in_busy``); +0.666 register to register
+     - 0
+     - +0.045 (shift and capture, fast)
+     - 0
+     - clean; LVS clean; TM2.bR clean; SIGNOFF PASS, 29 passed; own checks passed
+     - 45,548 / 888,058 (final)
+   * - ``signoff130-3``
+     - ``db009d4`` on the same database
+     - ``make signoff-130`` (130 MHz) on the same database and GDS
+     - -0.154 (func, slow corner; 4 endpoints)
+     - -0.42
+     - +0.045
+     - 0
+     - clean; LVS clean; SIGNOFF OPEN, 28 passed, ``slack`` on its pending row
+     - 45,548 / 888,058 (final)
+   * - ``release-3``
+     - ``db009d4`` on the same database
+     - ``signoff run --release`` (117.5 MHz), release 1.0.2
+     - +0.580
+     - 0
+     - +0.045
+     - 0
+     - clean; LVS clean; SIGNOFF PASS, 30 passed, ``record`` 18 of 18 within 2% of ``signoff-15``
+     - 45,548 / 888,058 (final)
 
-The database of the current flow is that of ``signoff-12``, built from an empty folder with the ring and FIFO mends and the new sensor LEF: ``signoff-12`` judged it SIGNOFF PASS at 117.5 MHz, ``signoff130-2`` judged it OPEN at 130 MHz, 0.472 ns short on the interpolator's ``held_4``, and ``release-2`` passed the release bars on it; it is release 1.0.1 (``runs/signoff-12.rst``, ``runs/signoff130-2.rst``, ``runs/release-2.rst``). Before it, the database of ``grade-4`` was judged by ``signoff-11`` (PASS at 117.5 MHz) and ``signoff130-1`` (OPEN, 0.596 ns short). Release 1.0 is the database described next, rebuilt from ``593a687``. The signed-off database of the flow before those was that of ``eco_clock-2``: ``route-7`` (from an empty build folder at ``4c8f645``), the one repair round ``eco-7`` and the clock ECO ``eco_clock-2``. ``signoff-9`` judged it SIGNOFF PASS with 29 checks passed, and ``release-1`` passed the release bars on it (30 checks, the ``record`` check included); it is release 1.0 (``runs/signoff-9.rst``, ``runs/release-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-7`` and ``signoff-8`` judged the repair round and the first clock ECO and failed on one clock pin and on the fanout of two leaf buffers. Before ``route-7``, the routed database was that of ``eco-6``: ``route-5`` (the rebuild of ``route-4``) and the three repair rounds ``eco-4``, ``eco-5`` and ``eco-6``, judged by ``signoff-4``, ``signoff-5`` and ``signoff-6`` (``runs/signoff-6.rst``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. ``signoff-6`` ended OPEN with 28 checks passed: only the ``routing`` check's ``top_layer`` item stayed open, on its ``tool:`` row, which the later lock removed. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
+The database of the current flow is that of ``signoff-15``, built from an empty folder with the core ring's sides 5 um apart (rule TM2.bR): ``signoff-15`` judged it SIGNOFF PASS at 117.5 MHz, ``signoff130-3`` judged it OPEN at 130 MHz, 0.154 ns short on the interpolator's ``held_3`` and ``held_4``, and ``release-3`` passed the release bars on it; it is release 1.0.2 (``runs/signoff-15.rst``, ``runs/signoff130-3.rst``, ``runs/release-3.rst``). ``signoff-13`` and ``signoff-14`` judged the same rebuild before the clock ECO's violator buffering and before the GDS rules' fix. Before it, the database of ``signoff-12`` was release 1.0.1 (``signoff-12``, ``signoff130-2``, ``release-2``), with the ring sides 4 um apart. Before that, the database of ``grade-4`` was judged by ``signoff-11`` (PASS at 117.5 MHz) and ``signoff130-1`` (OPEN, 0.596 ns short). Release 1.0 is the database described next, rebuilt from ``593a687``. The signed-off database of the flow before those was that of ``eco_clock-2``: ``route-7`` (from an empty build folder at ``4c8f645``), the one repair round ``eco-7`` and the clock ECO ``eco_clock-2``. ``signoff-9`` judged it SIGNOFF PASS with 29 checks passed, and ``release-1`` passed the release bars on it (30 checks, the ``record`` check included); it is release 1.0 (``runs/signoff-9.rst``, ``runs/release-1.rst``, figures in ``runs/signoff.csv``, written by ``signoff run --record``). ``signoff-7`` and ``signoff-8`` judged the repair round and the first clock ECO and failed on one clock pin and on the fanout of two leaf buffers. Before ``route-7``, the routed database was that of ``eco-6``: ``route-5`` (the rebuild of ``route-4``) and the three repair rounds ``eco-4``, ``eco-5`` and ``eco-6``, judged by ``signoff-4``, ``signoff-5`` and ``signoff-6`` (``runs/signoff-6.rst``). ``signoff-5`` ended FAIL only on the stale pending row for slack, since removed. ``signoff-6`` ended OPEN with 28 checks passed: only the ``routing`` check's ``top_layer`` item stayed open, on its ``tool:`` row, which the later lock removed. The earlier databases of ``route-4``, ``route-3`` and ``route-2`` were judged by ``signoff-3``, ``signoff-2`` and ``signoff-1``.
 
 ``drc-2`` streamed the same database again with the gap fill of ``cb3c6e1`` (2 um squares first, and Metal1 too) and ran the decks alone (1,830 s): front end, back end and wells clean, the Metal1 window of ``signoff-1`` above 25%, and the Metal2 window over the hub at 24.68%::
 
