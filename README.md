@@ -68,7 +68,7 @@ make ci
 | `ci-formal` | `scripts/prove_mutants.sh`: the three mutants that the testbench leaves, proved equivalent to the RTL on their units by k-induction (SymbiYosys), one of them under an update-timing assumption; each unit also has a control mutation that must give a counterexample |
 | `ci-place-timing` | `scripts/place_record_timing.tcl` on the placed database: worst setup slack at the slow corner with the forwarded clock's own path counted, against the placement target of 5% of the period in the flow's SDC (-0.385 ns at 7.69 ns), then once against 0 ns, which it must fail |
 
-A clean clone with an empty HOME passed all eleven steps of the time at `7b13de2` (10 minutes, on ten cores beside a sign-off run), and all twelve, with `ci-four-state`, at `7743f55` (10 minutes, on 15 cores), at `bbc1e76` (9.5 minutes, on 15 cores) and at `db009d4` (13 minutes, on three cores beside a sign-off run); the later commits change documents, run records and the pending row's text only.
+A clean clone with an empty HOME passed all eleven steps of the time at `7b13de2` (10 minutes, on ten cores beside a sign-off run), and all twelve, with `ci-four-state`, at `7743f55` (10 minutes, on 15 cores), at `bbc1e76` (9.5 minutes, on 15 cores) at `db009d4` (13 minutes, on three cores beside a sign-off run) and at `3b126d6` (9 minutes, on 15 cores); the later commits change the README only.
 
 `make signoff` rebuilds to GDS, runs the whole sign-off of the 117.5 MHz grade and then the project's own scripts (`make checks`), and writes the hand-off views (`make views`) once both pass. `make signoff-130` runs the 130 MHz grade's sign-off on the same database and GDS, then the own checks that depend on the grade (`make checks-130`), and writes that grade's views under `build/views-130` only once it passes. `SIGNOFF_JOBS=6` lets the two run side by side on 15 cores. Both judge the stage `eco_clock`: routing and finishing (`final`, 33 minutes on twelve threads), one repair round on the routed database (`eco`, 15 minutes), the clock ECO with the buffering of the round's extracted electrical violators (`eco_clock`, 8 minutes), then the GDS (9 minutes on one core) (`signoff-15`). From an empty build folder the stages take about 70 minutes and the sign-off about 35 more, outside CI. The flow's constraints are those of the 130 MHz grade (`constraints/mangabey_func_130.sdc`, written with `design-130.json` by `scripts/grade_sdc.py` from the 117.5 MHz ones), so synthesis and every repair aim at 7.69 ns. `make grade-endpoints GRADE_RUN=build/signoff/NAME` lists and sorts a run's failing setup endpoints against the 130 MHz SDC, `make timing-excerpt` writes the timing excerpt of a sign-off run (with `TIMING_SDC` for the 130 MHz grade), and `make picture` the die picture above.
 
